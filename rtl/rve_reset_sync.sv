@@ -1,0 +1,35 @@
+// Reset synchronizer. The two asynchronous-clear stages release the reset on
+// a clock edge; the two plain stages behind them also align its assertion to
+// the clock, because every other register takes the reset synchronously and
+// an unaligned assertion could land in their setup window. In test mode the
+// reset comes straight from the pin.
+module rve_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic hold1;
+  logic hold2;
+  logic align1;
+  logic align2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold1 <= 1'b0;
+      hold2 <= 1'b0;
+    end else begin
+      hold1 <= 1'b1;
+      hold2 <= hold1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    align1 <= hold2;
+    align2 <= align1;
+  end
+
+  assign reset = test_mode ? ~rst_n : ~align2;
+
+endmodule
