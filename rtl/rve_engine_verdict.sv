@@ -1,0 +1,143 @@
+// Engine verdict queue and port. Every candidate of a pass owns a queue
+// position, its rank by window end, so that verdicts which leave the slots in
+// the same cycle still go out one per cycle in window-end order. The head
+// position goes straight from the slot to the port register when the queue
+// holds nothing ahead of it.
+module rve_engine_verdict
+  import rve_pkg::*;
+#(
+  parameter int QUEUE = 2 * SLOTS,
+  parameter int QUEUE_BITS = $clog2(QUEUE)
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  input  logic [SLOTS-1:0]         slot_valid,
+  input  logic [31:0]              slot_word [SLOTS],
+  input  logic [QUEUE_BITS-1:0]    slot_position [SLOTS],
+
+  input  logic                     reserve,
+  input  logic [QUEUE_BITS:0]      reserve_count,
+  output logic [QUEUE_BITS:0]      free_count,
+
+  output logic                     vrd_valid,
+  input  logic                     vrd_ready,
+  output logic [31:0]              vrd_data,
+  output logic [4:0]               vrd_age,
+  output logic                     vrd_contended
+);
+
+  localparam logic [4:0] AGE_AT_QUEUE = 5'd4;
+
+  function automatic logic [4:0] age_step(input logic [4:0] age);
+    return (age == 5'd31) ? age : age + 5'd1;
+  endfunction
+
+  // Queue entries
+  logic [QUEUE-1:0]        entry_valid;
+  logic [31:0]             entry_word [QUEUE];
+  logic [4:0]              entry_age [QUEUE];
+  logic [QUEUE-1:0]        entry_contended;
+  logic [QUEUE_BITS-1:0]   head;
+  logic [QUEUE_BITS:0]     reserved;
+
+  // Verdicts leaving the slots, by position
+  logic [QUEUE-1:0]        arriving;
+  logic [31:0]             arriving_word [QUEUE];
+
+  always_comb begin
+    for (int p = 0; p < QUEUE; p++) begin
+      arriving[p] = 1'b0;
+      arriving_word[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_valid[s] && (slot_position[s] == QUEUE_BITS'(p))) begin
+          arriving[p] = 1'b1;
+          arriving_word[p] = arriving_word[p] | slot_word[s];
+        end
+      end
+    end
+  end
+
+  // Port register handshake. vrd_ready is the collector's grant of this
+  // cycle, so it only selects between held and next values.
+  logic                    stall;
+  logic                    port_free;
+  logic                    head_ready;
+  logic                    take;
+  logic [QUEUE_BITS-1:0]   head_next;
+
+  assign stall = vrd_valid && !vrd_ready;
+  assign port_free = !vrd_valid || vrd_ready;
+  assign head_ready = entry_valid[head] || arriving[head];
+  assign take = port_free && head_ready;
+  assign head_next = (head == QUEUE_BITS'(QUEUE - 1)) ? '0 : head + QUEUE_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vrd_valid <= 1'b0;
+    end else if (port_free) begin
+      vrd_valid <= head_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      if (entry_valid[head]) begin
+        vrd_data <= entry_word[head];
+        vrd_age <= age_step(entry_age[head]);
+        vrd_contended <= entry_contended[head];
+      end else begin
+        vrd_data <= arriving_word[head];
+        vrd_age <= AGE_AT_QUEUE;
+        vrd_contended <= 1'b0;
+      end
+    end else if (stall) begin
+      vrd_age <= age_step(vrd_age);
+      vrd_contended <= 1'b1;
+    end
+  end
+
+  // Queue update
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      head <= '0;
+    end else begin
+      for (int p = 0; p < QUEUE; p++) begin
+        if (take && (head == QUEUE_BITS'(p))) begin
+          entry_valid[p] <= 1'b0;
+        end else if (arriving[p]) begin
+          entry_valid[p] <= 1'b1;
+        end
+      end
+      if (take) begin
+        head <= head_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < QUEUE; p++) begin
+      if (arriving[p]) begin
+        entry_word[p] <= arriving_word[p];
+        entry_age[p] <= AGE_AT_QUEUE;
+        entry_contended[p] <= stall;
+      end else begin
+        entry_age[p] <= age_step(entry_age[p]);
+        entry_contended[p] <= entry_contended[p] || stall;
+      end
+    end
+  end
+
+  // Positions reserved by started passes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + (reserve ? reserve_count : '0) - (take ? (QUEUE_BITS+1)'(1) : '0);
+    end
+  end
+
+  assign free_count = (QUEUE_BITS+1)'(QUEUE) - reserved;
+
+endmodule
