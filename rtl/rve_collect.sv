@@ -1,0 +1,159 @@
+// Verdict collector. The four engine verdict registers and the dispatcher's
+// retire register are granted in rotation, skipping idle sources, into the
+// vd register, which has a skid register behind it because vd_ready arrives
+// too late to reach the grant. It reports every verdict that leaves, and
+// keeps the largest latency of uncontended engine verdicts.
+module rve_collect (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Engine verdict streams
+  input  logic [3:0]            vrd_valid,
+  output logic [3:0]            vrd_ready,
+  input  logic [3:0][31:0]      vrd_data,
+  input  logic [3:0][4:0]       vrd_age,
+  input  logic [3:0]            vrd_contended,
+
+  // Dispatcher retire stream
+  input  logic                  retire_valid,
+  output logic                  retire_ready,
+  input  logic [31:0]           retire_data,
+
+  // Verdict port
+  output logic                  vd_valid,
+  input  logic                  vd_ready,
+  output logic [31:0]           vd_data,
+
+  // Engine verdicts taken, for the slot counts
+  output logic                  done,
+  output logic [4:0]            done_handle,
+
+  // Counter events and latency monitor
+  output logic [3:0]            count_verdict,
+  output logic [3:0]            count_match,
+  output logic                  count_stale,
+  output logic                  count_undecided,
+  input  logic                  latency_clear,
+  output logic [4:0]            latency_max
+);
+
+  logic [4:0]  source_valid;
+  logic [4:0]  grant;
+  logic [2:0]  last_source;
+  logic [2:0]  winner;
+  logic        any;
+  logic        accept;
+  logic [31:0] in_data;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        direct;
+
+  assign source_valid = {retire_valid, vrd_valid};
+  assign accept = ~skid_valid;
+
+  // Rotation over five sources
+  always_comb begin
+    winner = last_source;
+    any = 1'b0;
+    for (int k = 5; k >= 1; k--) begin
+      logic [3:0] index;
+      index = {1'b0, last_source} + 4'(k);
+      if (index >= 4'd5) begin
+        index = index - 4'd5;
+      end
+      if (source_valid[index[2:0]]) begin
+        winner = index[2:0];
+        any = 1'b1;
+      end
+    end
+    grant = (any & accept) ? (5'b00001 << winner) : 5'b00000;
+  end
+
+  assign vrd_ready = grant[3:0];
+  assign retire_ready = grant[4];
+
+  always_comb begin
+    in_data = retire_data;
+    for (int e = 0; e < 4; e++) begin
+      if (winner == 3'(e)) begin
+        in_data = vrd_data[e];
+        in_data[rve_pkg::VD_RULE_LSB + 8 +: 2] = 2'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_source <= 3'd4;
+    end else if (grant != 5'b00000) begin
+      last_source <= winner;
+    end
+  end
+
+  // Output register and skid
+  assign direct = ~vd_valid | vd_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vd_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (direct) begin
+      vd_valid <= skid_valid | (grant != 5'b00000);
+      skid_valid <= 1'b0;
+    end else if (grant != 5'b00000) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct) begin
+      vd_data <= skid_valid ? skid_data : in_data;
+    end
+    if (~direct & accept) begin
+      skid_data <= in_data;
+    end
+  end
+
+  // Verdict events
+  logic [2:0] in_code;
+
+  assign in_code = in_data[rve_pkg::VD_CODE_LSB +: 3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done <= 1'b0;
+      count_verdict <= '0;
+      count_match <= '0;
+      count_stale <= 1'b0;
+      count_undecided <= 1'b0;
+    end else begin
+      done <= |grant[3:0];
+      count_verdict <= grant[3:0];
+      count_match <= grant[3:0] & {4{in_code == rve_pkg::VD_MATCH}};
+      count_stale <= (grant != 5'b00000) & (in_code == rve_pkg::VD_STALE);
+      count_undecided <= (grant != 5'b00000) & (in_code == rve_pkg::VD_UNDECIDED);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_handle <= in_data[4:0];
+  end
+
+  // Latency monitor
+  logic       measure;
+  logic [4:0] age;
+  logic [4:0] latency;
+
+  assign age = vrd_age[winner[1:0]];
+  assign latency = (age == 5'd31) ? 5'd31 : age + 5'd1;
+  assign measure = (|grant[3:0]) & ~vrd_contended[winner[1:0]] & direct;
+
+  always_ff @(posedge clk) begin
+    if (reset | latency_clear) begin
+      latency_max <= 5'd0;
+    end else if (measure & (latency > latency_max)) begin
+      latency_max <= latency;
+    end
+  end
+
+endmodule
