@@ -1,0 +1,682 @@
+=========================================
+Grado-RVE shift-and rule verifier
+=========================================
+
+The design
+==========
+
+Grado-RVE confirms candidate rules for an intrusion-prevention processor.
+It sits behind the pre-filter, which hashes the payload for fast patterns and,
+on a hit, names a packet, a rule and a payload window. We keep the packet's
+payload, fetch the whole rule and check it against the window with a
+multi-byte shift-and matcher, then return one 32-bit verdict per candidate.
+Splitting the work into a cheap fast-pattern stage and a full check of only
+the rules that hit is the usual structure of signature engines (Fidas:
+Fortifying the Cloud via Comprehensive FPGA-Based Offloading for Intrusion
+Detection, background section on two-step matching). The processor carries two
+of these blocks, one per 200 Gb/s port group.
+
+The block is built in ASAP7. The core runs on ``clk`` at 900 MHz
+(1.111 ns) and the AHB-Lite register port on ``hclk`` at 250 MHz (4.0 ns),
+asynchronous to the core. It is hierarchical. Four hardened engine partitions
+(module ``rve_engine``, instances ``u_engine0`` to ``u_engine3``) sit around
+the top (``rve_top``), which holds the payload buffer, the candidate queue,
+dispatch, verdict collection and the registers. At the planned size of four
+rule slots per engine (``SLOTS`` = 4) the block has about 113,000 instances
+and 25 SRAM macros.
+
+Everything that is seen at the block's ports and registers, the matching
+function included, is specified in ``doc/interface.rst``. This document covers
+how the block is built to meet it: units, pipeline, memories, clocks, floorplan
+and power, and the sizes and margins that follow from them.
+
+Data flow
+=========
+
+The pre-filter streams each packet as 128-bit beats on ``pf_beat_*``. The
+ingress writes a packet into one of 16 slots of the payload buffer, chosen by
+bits [3:0] of its 8-bit handle. A slot holds 2 KB (128 beats). Beat ``b`` of
+slot ``s`` goes to bank ``b[2:0]``, row ``{s, b[6:3]}``, so consecutive beats
+rotate over the eight banks and every bank sees an eighth of the writes and an
+eighth of the reads. Each slot records the full handle, the packet length and
+its state (free, filling or complete).
+
+Candidates follow on ``pf_cand_*``. Each one names a packet handle, a rule ID
+and a window. Rule ID bits [9:8] select the engine that holds the rule, and the
+candidate queue keeps one ring of 16 entries per engine in a single 64x64
+two-port macro, so that a busy engine does not hold up the others. The dispatcher
+looks at the head of each ring. It retires candidates that need no engine
+(release-only and stale candidates, windows that start past the packet's end)
+and forms passes of the rest. A pass is 1 to ``SLOTS`` consecutive candidates
+of one complete packet for one engine, each with its window clipped to the
+packet length.
+
+An engine runs a pass by reading the union of the pass's windows from the
+payload buffer, four bytes per cycle, and advancing every slot's state at once.
+It issues each candidate's verdict as soon as the pass is past that
+candidate's window. The collector merges the four engines' verdict streams and
+the dispatcher's own verdicts onto ``vd_*`` in rotation.
+
+The AHB-Lite slave loads rules through a 512-bit staging register and reads
+the counters. Its registers all live in the core domain and are reached over a
+four-phase request and acknowledge bridge from ``hclk``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``rve_ingress``
+     - two-entry skid buffers on both pre-filter channels, slot table and
+       slot check, bank writes, packet length per slot, unanswered-candidate
+       counts
+   * - ``rve_payload_buffer``
+     - eight bank macros, per-bank arbitration (the write first, then engine
+       reads in rotation), crossbar onto four 128-bit read buses, a 4-entry
+       request queue per engine
+   * - ``rve_cand_queue``
+     - one two-port 64x64 macro holding four rings of 16 entries
+   * - ``rve_dispatch``
+     - candidate checks at the ring heads, pass formation, retire verdicts,
+       slot release
+   * - ``rve_engine`` (x4)
+     - hardened partition, described below
+   * - ``rve_collect``
+     - merges five verdict sources onto ``vd_*``, latency monitor
+   * - ``rve_ahb_slave``
+     - AHB-Lite protocol and error responses on ``hclk``, bridge into the
+       core domain
+   * - ``rve_csr``
+     - staging register, commit and readback bursts, control, status and
+       counters
+   * - wrappers
+     - ``rve_sram_256x128``, ``rve_rf_64x64``, ``rve_clock_gate``,
+       ``rve_sync``, ``rve_reset_sync``
+
+A slot is released once its packet's ``last`` candidate has been accepted and
+every candidate of the packet has been answered. The packet's count of
+unanswered candidates rises when a candidate is accepted from ``pf_cand_*``
+and falls when its verdict leaves on ``vd_*`` (or, for a release-only
+candidate, when the dispatcher retires it).
+Counting from acceptance matters. A packet whose candidates go to two engines
+can have its ``last`` candidate answered by an idle engine while an earlier
+candidate still waits in a busy engine's ring, and a count taken at dispatch
+would release the slot under it. Candidates accepted while their SOP beat is
+still in the skid buffer, waiting for the slot to come free, are counted for
+that waiting packet and wait at their ring head until it has the slot.
+
+The engine
+==========
+
+An engine holds 256 rules in four 256x128 macros, one 512-bit word per rule
+with quarter ``q`` in macro ``q``. It has ``SLOTS`` rule slots. Each slot holds
+one rule in a register, 4 x 32 masked byte comparators, a 32-bit state vector
+and the pending start intervals of contents 1 to 3.
+
+The state vector advances four bytes per cycle. Position ``i`` of the vector
+is set when the byte at position ``i`` of the rule matches and either the
+previous position was set or a content starts at ``i`` and its window is open.
+Processing several bytes per clock by replicating the compare per byte lane,
+with each lane's result enabling the next stage, follows An Efficient
+Logic-Reuse Deep Packet Filtering Technique (section 2.1, a 32-bit bus
+checking four characters per cycle) and the four-byte-wide matcher of An
+FPGA-Based Packet Content Filtering Algorithm (figures 2 and 3). Within one
+cycle, an end of a content in lane ``j`` can open the next content in a later
+lane. This is built from lookahead terms per lane rather than a ripple through
+the state, much as the link transitions between sub-automata in A Hardware
+Acceleration Method for L7-filter on 100 Gbps Networks (section 3.1) resume
+inside the same multi-character input.
+
+A rule holds up to four contents of 1 to 16 bytes, 32 positions in all. A
+bound of 16 bytes per content, with a few contents per rule, is also what
+Fidas chose for its hardware string filter to balance speed against resources
+(Fidas, rule-matching section, S-filter). The gap between contents (Snort's distance and within) is
+not unrolled into states. It is held as intervals of allowed start offsets,
+compared with the current offset, in the same way as bounded repetition is
+kept in a loop counter with a lower and an upper limit (Fidas, rule-matching
+section, NFA engine). Unrolling repetition into a multi-byte automaton grows it
+quickly (A Hardware Acceleration Method for L7-filter on 100 Gbps Networks,
+section 2.2), which is why we hold the gaps in counters.
+
+.. list-table:: Rule word (512 bits)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - contents
+   * - ``[10i+9:10i]``, i = 0 to 31
+     - position ``i``: match byte [7:0], fold (bit 8), wildcard (bit 9)
+   * - ``[351:320]``
+     - start mask, bit ``i`` set where a content starts
+   * - ``[383:352]``
+     - end mask, bit ``i`` set where a content ends
+   * - ``[384+22k +: 22]``, k = 0 to 3
+     - content ``k``: distance [10:0], within [21:11]
+   * - ``[472]``
+     - valid
+   * - ``[474:473]``
+     - content count minus one
+   * - ``[511:475]``
+     - zero
+
+The exact matching rules, including which earlier end a window counts from,
+are in ``doc/interface.rst``. Each payload byte fans out to every comparator of
+every slot, 128 per engine, so the lane registers are replicated per slot and
+placed by the slot they feed, as the register tree of the fan-out stage in An
+Efficient Logic-Reuse Deep Packet Filtering Technique (section 1.1).
+
+.. list-table:: Engine units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - job
+   * - ``rve_engine_ctrl``
+     - running and next pass descriptors, rule fetch, beat requests, window
+       bounds, end of pass
+   * - four ``rve_sram_256x128``
+     - rule store; a commit writes all four quarters in one burst that no
+       fetch can split
+   * - ``rve_lane_feed``
+     - beat FIFO tagged by pass, group select, replicated lane registers
+   * - ``rve_slot`` (x ``SLOTS``)
+     - rule register, comparators, state, pending intervals, match detect
+   * - ``rve_engine_verdict``
+     - verdict queue, one verdict per candidate in window-end order, age of
+       each verdict for the latency monitor
+
+Pass pipeline
+-------------
+
+The engine holds two pass descriptors, the running one and the next. It
+requests the beats of the union of the running pass's windows, up to three
+beats ahead of the lanes and never more than four requests outstanding. Once
+the running pass has requested its last beat it goes on with the next pass's
+beats, and every beat FIFO entry carries the pass it belongs to. A beat read
+takes about five cycles from the engine's request register (top request
+register, bank, crossbar register, engine pin register, FIFO), and a bank
+conflict adds at most four more (one write and three other engines). Three
+beats of read-ahead cover twelve lane cycles, so the lanes do not starve.
+
+Each beat is split into four groups of four bytes, one group per cycle. A
+group holds the packet-aligned bytes ``4g`` to ``4g+3``. Lanes outside a
+slot's window are masked. Counting from the edge at which the lane registers
+take a group:
+
+.. list-table:: Pass pipeline
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - edge
+     - stage
+     - registered at that edge
+   * - +0
+     - lanes
+     - four payload bytes into each slot's lane registers, with lane valid
+       bits from the window bounds
+   * - +1
+     - compare
+     - 4 x 32 match bits per slot
+   * - +2
+     - state
+     - state vector after the four bytes, pending intervals, the lanes in
+       which the last content ended, overflow
+   * - +3
+     - slot verdict
+     - match detect and first-match offset; the verdict is formed once the
+       group holding the window's last byte has passed
+   * - +4
+     - engine port
+     - ``vrd_*`` register at the engine pin
+   * - +5
+     - ``vd``
+     - ``vd_valid`` and ``vd_data`` at the block pin; the collector merges
+       straight from the engine port registers
+
+When the running pass's last group has left the state stage, the engine reads
+the next pass's rules, one per cycle, all four macros of a rule in parallel.
+The next pass's first group reaches the lanes ``SLOTS`` + 3 cycles after the
+running pass's last group did. A rule commit is granted the rule port only
+between the fetch bursts of two passes, so every candidate of a pass sees one
+version of each rule.
+
+A verdict waits in the engine's verdict queue when the collector does not take
+it. The engine starts a pass only when that queue has room for all the pass's
+verdicts, so a stall on ``vd_ready`` stops an engine between passes and never
+inside one.
+
+Memories
+========
+
+All macros are the kit's, behind our wrappers, and keep their M4 pins and
+supply stripes horizontal, so they are placed R0, MX, MY or R180 only.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 22 20 10 48
+
+   * - use
+     - macro (size in um)
+     - count
+     - organisation and access
+   * - payload buffer
+     - ``fakeram_256x128`` (16.72 x 84)
+     - 8
+     - one bank each, 16 slots x 16 rows; one write or one read per cycle
+   * - rule store
+     - ``fakeram_256x128`` (16.72 x 84)
+     - 16
+     - four per engine, one quarter of 256 rules each; read on a rule fetch
+       or readback, written by a commit
+   * - candidate queue
+     - ``fakeregfile_64x64`` (8.36 x 28)
+     - 1
+     - two-port, four rings of 16 rows; one write and one read per cycle
+
+Per bank and per cycle, the ingress write goes first and the engine reads are
+served in rotation after it. Since writes rotate over the banks, a bank is
+written at most once in eight cycles while a packet streams in.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - clock
+     - period
+     - serves
+   * - ``clk``
+     - 1.111 ns
+     - everything except the AHB side of the bridge; set-up at SS, 0.63 V,
+       100 C, hold at SS and FF
+   * - ``hclk``
+     - 4.0 ns
+     - the AHB-Lite slave and its side of the bridge, asynchronous to ``clk``
+
+Set-up uncertainty is 33 ps and hold uncertainty 8 ps on both clocks. At most
+28% of the cells may be SLVT, and LVT is unrestricted.
+
+``clk`` enters on the south edge at the channel between ``u_engine2`` and
+``u_engine3``, runs up that channel as a trunk to the centre of the spine and
+branches there to the four engine clock pins and to the spine's sinks. Each
+engine builds its own tree. The top balances its registers and banks to the
+engine's insertion delay as the engine's timing model gives it, and the banks
+hang on the register tree. ``hclk`` serves only the AHB slave. Registers that
+load rarely (rule registers, descriptors, staging, counters) sit behind clock
+gates whose test enable is ``scan_en``.
+
+Port budgets count from the mean clock arrival at the block's port registers.
+This is the sign-off convention, and it keeps the insertion delay of our own
+tree out of the pin-to-register budget. The chip's tree then has to deliver the
+edge to the neighbour's registers in step with our port registers, so the
+insertion delay from the ``clk`` pin to that mean arrival is stated per corner
+in ``doc/integration.rst``. Every port register sits next to its pin, so the
+port registers' spread around the mean stays within the skew bound that
+sign-off applies to them.
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
+active low and asserted asynchronously. Each goes through its own
+``rve_reset_sync``, which has four stages. The first two clear asynchronously
+and release on a clock edge. The two plain stages behind them align the
+assertion to the clock as well. We need that because every other register uses
+a synchronous reset (ASAP7 has no scan flip-flop with an asynchronous reset),
+and an assertion that arrives at an arbitrary time could land inside the
+set-up window of some registers and not others, leaving half of a rule or a
+pointer pair updated. The reset takes effect at the third clock edge after the
+reset pin falls and ends with the fourth edge after it rises. The clock must
+run throughout. The engines register the top's synchronized core reset once
+at their pin, so they enter and leave reset one cycle after the top. In test
+mode the synchronizers pass the pin straight through.
+
+The block has two modes. In ``func`` both clocks run at speed with
+``test_mode`` and ``scan_en`` low. In ``shift`` both clocks run at 10 ns with
+``test_mode`` and ``scan_en`` high, every clock gate is open, and
+``test_mode`` blocks every SRAM access inside the wrappers. Every flip-flop
+except the two asynchronous stages of each reset synchronizer is scanned, in
+20 chains that never mix clock domains. Each engine has four chains, the top's
+core domain three and ``hclk`` one. The chains are stitched after placement.
+
+Floorplan
+=========
+
+The block is a 3:2 rectangle, estimated at 432 x 288 um until the first
+synthesis gives real cell areas. A spine 94 um tall runs west to east through
+the middle, with the ingress and candidate queue at its west end and the
+collector and AHB slave at its east end. The engines, about 206 x 92 um each,
+stand in two pairs north and south of the spine, 10 um apart within a pair and
+5 um from the block edge.
+
+::
+
+   +--------------------------------+----+--------------------------------+
+   | rule macros    u_engine0 (R0)  | ch |  u_engine1 (MY)    rule macros |
+   |                 ports (south)  |    |  ports (south)                 |
+   +--------------------------------+----+--------------------------------+
+   | ingress  queue  dispatch  [4 banks]  gap  [4 banks]   AHB  collector |
+   +--------------------------------+----+--------------------------------+
+   |                 ports (north)  |    |  ports (north)                 |
+   | rule macros    u_engine2 (MX)  | ch |  u_engine3 (R180)  rule macros |
+   +--------------------------------+----+--------------------------------+
+     west: pf_*         south: AHB, clocks, resets, scan         east: vd_*
+
+``u_engine0`` (north-west) is placed R0 with its ports on its south edge,
+``u_engine1`` MY, ``u_engine2`` MX and ``u_engine3`` R180. Every engine's ports
+then face the spine and cluster towards the block's vertical centre line,
+where the crossbar meets them. In each engine the four rule
+macros stand at the outer end in facing pairs, with the comparator array
+between them and the port edge. The engine is laid out at 48% utilization
+(cell and macro area over core area, as placed and before fill), because the
+comparator array is limited by its wiring rather than its cells.
+
+The eight banks stand in two groups of four either side of the centre line,
+in facing pairs (MY and R0) so that each pair's pins share one routing
+channel. The 20 um gap between the groups lines up with the channels between
+the engines and carries the clock trunk and the south-edge signals into the
+spine. The read-bus registers of the crossbar sit by that gap. The candidate
+queue macro sits beside the ingress.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - ports
+     - edge
+     - placement
+   * - ``pf_*`` (188)
+     - west
+     - within the spine's span, M4 and M6, next to the ingress registers
+   * - ``vd_*`` (34)
+     - east
+     - within the spine's span, M4 and M6, next to the ``vd`` registers
+   * - ``h*``, clocks, resets, ``test_mode``, ``scan_*`` (137)
+     - south
+     - grouped about the channel between ``u_engine2`` and ``u_engine3``,
+       M5 and M7, reaching it along the 5 um strip below the engines
+   * - engine ports (518 per engine)
+     - edge facing the spine
+     - clustered towards the block's centre line, M3 and M5, spread over
+       about 50 um of the edge
+
+Engines route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Power grid
+==========
+
+Supply enters from flip-chip bumps on a 50 um array over the whole block,
+VDD and VSS alternating, modelled as source points on the M9 straps under each
+bump. Over 432 x 288 um that is a 9 x 6 array, 27 bumps of each net. The top
+owns M8 (horizontal) and M9 (vertical), which meet every engine's M7 straps and
+the top's own M7 straps. An engine's grid has rails on M1 and M2, straps on M5
+and M6, and M7 straps as its supply pins. The engine's strap pitch is set from
+its own drop, because the comparator array sits directly under the straps that
+feed it.
+
+Static IR drop may be at most 3% per rail at 1.25 times the peak-workload
+power. Static drop scales with current, so this is 2.4% at peak. The drops of
+the two levels add, so we split the 2.4% between them as below. The top's grid
+carries the whole block's current from the bumps, while an engine's current
+travels only from its M7 pins, a few microns above its cells, so the top takes
+the larger share.
+
+.. list-table:: IR budget at peak power (0.7 V, typical corner)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - share
+     - per rail
+   * - top grid, bumps to engine M7 pins and top cells
+     - 1.8%
+     - 12.6 mV
+   * - engine grid, M7 pins to cells
+     - 0.6%
+     - 4.2 mV
+   * - flat, both levels
+     - 2.4%
+     - 16.8 mV
+
+The peak workload keeps every slot busy on back-to-back 1,500-byte random
+payloads with the buffer written at full rate. Its switching activity is
+annotated from that testbench run. The SRAMs have no characterized power, so
+each 256x128 macro is taken at 2.5 mW and the two-port at 1.5 mW, both at an
+access every cycle, 61.5 mW for the 25 macros. These are estimates, and they
+bound the workload's macro power from above, since a bank is busy about a
+quarter of the time and a rule macro about one cycle in a hundred.
+
+Sizes and margins
+=================
+
+All figures in this section are derived estimates, and the figures measured
+from runs will replace them. The limits they are held to are the
+specification's limits, kept for sign-off in ``signoff/rve_top.limits.toml``
+and ``signoff/rve_engine.limits.toml``.
+
+Outline
+-------
+
+The engine's area follows from its macros and cells at 48% utilization. Four
+rule macros take 4 x 16.72 x 84 = 5,618 um². About 25,000 cells, of which
+roughly 5,000 are scan flip-flops (rule registers about 1,900, comparator
+outputs 512, beat FIFO 512, pin registers about 470, pending intervals about
+580, the rest state, descriptors and verdicts), take about 5,000 x 0.36 um²
+plus 20,000 x 0.08 um², or 3,400 um², and we allow 3,500 um² for the buffers
+that placement adds. That gives (5,618 + 3,500) / 0.48 = 19,000 um². The macros are 84 um tall, so with 4 um of halo above and below
+the engine is 92 um tall and 19,000 / 92 = 206 um wide.
+
+The spine is a bank's height plus 5 um either side, 94 um. The block is then
+5 + 92 + 94 + 92 + 5 = 288 um tall and 5 + 206 + 10 + 206 + 5 = 432 um wide,
+exactly 3:2. The spine holds eight banks (11,236 um²), the queue macro
+(234 um²) and about 13,000 top cells (about 1,600 um²) in 40,600 um², about
+32%, which leaves the room that the 128-bit buses need. Over the whole block,
+cells and macros take about 40% of the area.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - estimate
+     - limit or plan
+   * - engine, cells and macros
+     - 9,100 um²
+     -
+   * - engine outline
+     - 206 x 92 um
+     - 48% utilization
+   * - channel between the engines of a pair
+     - 10 um
+     - at most 12 um
+   * - block outline
+     - 432 x 288 um
+     - 3:2
+   * - instances
+     - 4 x 25,000 + 13,000 = 113,000
+     -
+   * - SRAM macros
+     - 8 + 16 + 1 = 25
+     -
+
+Throughput and latency
+----------------------
+
+A 1,500-byte window covers 375 groups. Read-ahead runs across the pass
+boundary, so consecutive passes on one engine are separated only by the rule
+fetch, and they start 374 + ``SLOTS`` + 3 cycles apart. Four busy engines then
+read 4 x 1,500 / 381 = 15.7 bytes per cycle at ``SLOTS`` = 4, which leaves
+about 1.6% for bank conflicts and dispatch gaps against the limit of 15.5.
+Each bank is busy about a quarter of the time (an eighth of the writes and an
+eighth of the reads).
+
+A verdict reaches ``vd_*`` five edges after the lane registers take the group
+with its window's last byte. Verdicts whose windows end in the same group
+leave on consecutive cycles, the last at +4 + ``SLOTS``.
+
+.. list-table:: Derived by rule slots per engine
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``SLOTS`` = 3
+     - 4 (planned)
+     - 5
+   * - pass interval, 1,500 bytes (limit 383)
+     - 380
+     - 381
+     - 382
+   * - read bytes per cycle (limit 15.5)
+     - 15.79
+     - 15.75
+     - 15.71
+   * - latency of the last of ``SLOTS`` tied verdicts (limit 9)
+     - 7
+     - 8
+     - 9
+
+Top port budgets
+----------------
+
+The budgets below count from the mean clock arrival at the port registers and
+leave the set-up uncertainty of 33 ps out of what the block may use.
+
+.. list-table:: Top port budgets (func)
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - ports
+     - outside, in and out
+     - left inside
+     - what must fit
+   * - ``pf_*``
+     - 0.722 ns
+     - 1.111 - 0.722 - 0.033 = 0.356 ns
+     - input buffer and wire into the skid register, or clock to output of
+       the ready register and its output buffer
+   * - ``vd_*``
+     - 0.500 ns
+     - 0.578 ns
+     - ``vd_ready`` into its skid register, or the ``vd`` registers to their
+       pins
+   * - ``h*``
+     - 1.6 ns
+     - 2.367 ns
+     - AHB inputs into the slave's registers, or its registers to their pins
+   * - all ports in ``shift``
+     - 3.0 ns
+     - 6.967 ns
+     - scan ports to and from the first and last flip-flops of each chain
+
+The ingress has the tightest share. Its registers stand at the west pins and
+the bank write happens a full cycle later, so 0.356 ns holds only a buffer, a
+few microns of wire and a register's set-up.
+
+Engine partition port budgets
+-----------------------------
+
+Every engine port is registered inside the engine next to its pin. The top
+registers every engine port again on its side, except the verdict stream. The
+collector merges straight from the engine's verdict registers, and
+``vrd_ready`` is a combinational grant from the collector. Where both ends are
+registered, the path between them is a wire across the channel from the
+crossbar or dispatcher, so most of the period goes outside and the engine
+keeps enough to reach its pin register. On the verdict stream one period
+holds three pieces: the engine's verdict register to its pin, the collector's
+grant with the wire out and back, and the engine's verdict queue pop behind
+``vrd_ready``. We give the engine 35% at each end and the top the 30% between,
+which is also enough for the collector's merge into the ``vd`` registers.
+
+.. list-table:: Engine port budgets (func, period T = 1.111 ns)
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - ports
+     - kind
+     - outside
+     - left inside
+   * - ``dsp_valid``, ``dsp_end``, ``dsp_handle``, ``dsp_length``,
+       ``dsp_rule``, ``dsp_start``, ``dsp_stop``, ``pbr_rsp_valid``,
+       ``pbr_rsp_data``, ``rld_req``, ``rld_valid``, ``rld_write``,
+       ``rld_rule``, ``rld_quarter``, ``rld_wdata``, ``rst_n``, ``scan_en``
+     - input, registered both sides (``scan_en`` static)
+     - 0.60 T = 0.667 ns
+     - 0.444 ns
+   * - ``dsp_ready``, ``pbr_req_valid``, ``pbr_req_addr``, ``rld_gnt``,
+       ``rld_rvalid``, ``rld_rdata``
+     - output, registered both sides
+     - 0.60 T = 0.667 ns
+     - 0.444 ns
+   * - ``vrd_valid``, ``vrd_data``, ``vrd_age``, ``vrd_contended``
+     - output, merged by the collector into ``vd``
+     - 0.65 T = 0.722 ns
+     - 0.389 ns
+   * - ``vrd_ready``
+     - input, combinational grant
+     - 0.65 T = 0.722 ns
+     - 0.389 ns
+   * - ``test_mode``
+     - held at 0
+     - none
+     -
+   * - ``scan_in``, ``scan_out``
+     - unused in ``func``
+     - 0.50 T = 0.556 ns
+     - 0.556 ns
+   * - every port in ``shift``
+     - scan shift at 10 ns
+     - 3.0 ns
+     - 6.967 ns
+
+The minimum delays are zero, as at the top, and the share left inside
+still has to hold the 33 ps of set-up uncertainty. The ``vrd_ready`` input
+delay counts from the engine's clock, so it includes the engine's own clock to
+``vrd_valid`` pin, at most 0.389 ns. The collector's grant, with both wires,
+therefore has at least 0.722 - 0.389 = 0.333 ns. These budgets also count
+from the mean clock arrival at the engine's port registers, and the top
+balances its own registers to the engine's insertion delay, so a path between
+the two levels sees the same edge at both ends when it is timed flat.
+
+The engine's ``dsp_ready`` means that its next-descriptor register is empty.
+It comes from a flip-flop and is registered again at the top. The top sends a
+pass, one descriptor per cycle, only while it sees ``dsp_ready`` high, and
+after the last descriptor of a pass it ignores ``dsp_ready`` until the engine's
+answer to that descriptor has come back through both registers. The engine
+takes every descriptor that arrives.
+
+Risks
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - risk
+     - plan
+   * - four-lane state update with window gating in one cycle
+     - written and timed first; lane ends feed later lanes through lookahead
+       terms, not a ripple through the state
+   * - the last verdict of a five-slot pass leaves at exactly 9 cycles
+     - no stage is added between the lane registers and ``vd_*`` without
+       recounting the latency
+   * - each byte fans out to 128 comparators per engine
+     - lane registers replicated per slot and placed by the slots
+   * - the ingress has 0.356 ns to its first register and for the ready
+       outputs
+     - registers at the west pins; the bank write a full cycle later
+   * - four 128-bit read buses cross to the engines
+     - registered at the crossbar and at the engine pin, over the bank gap
+       and the engine edges
+   * - the comparator array sits under the straps that feed it
+     - strap pitch set from the engine's own drop and checked flat
+
+References
+==========
+
+* Fidas: Fortifying the Cloud via Comprehensive FPGA-Based Offloading for
+  Intrusion Detection.
+* An FPGA-Based Packet Content Filtering Algorithm (in Chinese).
+* An Efficient Logic-Reuse Deep Packet Filtering Technique (in Chinese).
+* A Hardware Acceleration Method for L7-filter on 100 Gbps Networks (in
+  Chinese).
