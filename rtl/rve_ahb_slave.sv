@@ -6,6 +6,7 @@
 module rve_ahb_slave (
   input  logic        hclk,
   input  logic        reset,
+  input  logic        reset_early,
 
   // AHB-Lite
   input  logic        hsel,
@@ -51,11 +52,13 @@ module rve_ahb_slave (
   logic   fault;
   logic   bridge_idle;
 
-  // Core-side status, two flops each; they come out of a fabric reset as
-  // "busy", so that a handshake left open by the reset is seen to its end.
+  // Core-side status, two flops each. Acknowledge and busy come out of a
+  // fabric reset as set, so that a handshake left open by the reset is seen
+  // to its end. The core reset state comes out clear, because an access in
+  // the first cycles after a fabric reset waits for the other two anyway.
   rve_sync #(
     .WIDTH       (3),
-    .RESET_VALUE (3'b111)
+    .RESET_VALUE (3'b011)
   ) u_sync (
     .clk      (hclk),
     .reset    (reset),
@@ -67,24 +70,16 @@ module rve_ahb_slave (
   assign fault = (hsize != 3'd2) | (haddr[1:0] != 2'b00) | core_reset_seen;
   assign bridge_idle = ~bridge_request & ~ack_seen & ~busy_seen;
 
+  // Bus state
   always_ff @(posedge hclk) begin
     if (reset) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
       bridge_request <= 1'b0;
     end else begin
       case (state)
         IDLE, ERROR2: begin
-          hresp <= 1'b0;
           if (start) begin
-            hreadyout <= 1'b0;
-            if (fault) begin
-              hresp <= 1'b1;
-              state <= ERROR1;
-            end else begin
-              state <= DATA;
-            end
+            state <= fault ? ERROR1 : DATA;
           end else begin
             state <= IDLE;
           end
@@ -92,7 +87,6 @@ module rve_ahb_slave (
 
         DATA: begin
           if (core_reset_seen) begin
-            hresp <= 1'b1;
             state <= ERROR1;
           end else if (bridge_idle) begin
             bridge_request <= 1'b1;
@@ -103,22 +97,14 @@ module rve_ahb_slave (
         WAIT: begin
           if (core_reset_seen) begin
             bridge_request <= 1'b0;
-            hresp <= 1'b1;
             state <= ERROR1;
           end else if (ack_seen) begin
             bridge_request <= 1'b0;
-            if (bridge_error) begin
-              hresp <= 1'b1;
-              state <= ERROR1;
-            end else begin
-              hreadyout <= 1'b1;
-              state <= IDLE;
-            end
+            state <= bridge_error ? ERROR1 : IDLE;
           end
         end
 
         ERROR1: begin
-          hreadyout <= 1'b1;
           state <= ERROR2;
         end
 
@@ -126,6 +112,35 @@ module rve_ahb_slave (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Response
+  // hreadyout and hresp go idle one cycle before the rest of the slave at the
+  // start of a fabric reset, and leave it together with the rest.
+  logic done;
+  logic failed;
+
+  assign done = (state == WAIT) & ~core_reset_seen & ack_seen & ~bridge_error;
+  assign failed = ((state == IDLE) | (state == ERROR2)) & start & fault |
+                  (state == DATA) & core_reset_seen |
+                  (state == WAIT) & (core_reset_seen | (ack_seen & bridge_error));
+
+  always_ff @(posedge hclk) begin
+    if (reset | reset_early) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else begin
+      if (((state == IDLE) | (state == ERROR2)) & start) begin
+        hreadyout <= 1'b0;
+      end else if (done | (state == ERROR1)) begin
+        hreadyout <= 1'b1;
+      end
+      if (failed) begin
+        hresp <= 1'b1;
+      end else if ((state == IDLE) | (state == ERROR2)) begin
+        hresp <= 1'b0;
+      end
     end
   end
 

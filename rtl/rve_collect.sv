@@ -37,56 +37,62 @@ module rve_collect (
   output logic [4:0]            latency_max
 );
 
-  logic [4:0]  source_valid;
-  logic [4:0]  grant;
-  logic [2:0]  last_source;
-  logic [2:0]  winner;
-  logic        any;
-  logic        accept;
-  logic [31:0] in_data;
-  logic        skid_valid;
-  logic [31:0] skid_data;
-  logic        direct;
+  logic [4:0]       source_valid;
+  logic [4:0]       grant;
+  logic             granted;
+  logic [4:0][4:0]  ahead;
+  logic [2:0]       last_source;
+  logic             accept;
+  logic [31:0]      in_data;
+  logic             skid_valid;
+  logic [31:0]      skid_data;
+  logic             direct;
 
   assign source_valid = {retire_valid, vrd_valid};
   assign accept = ~skid_valid;
 
   // Rotation over five sources
+  // ahead[i] holds the sources that go before source i. It depends on the
+  // last grant alone, so vrd_valid reaches vrd_ready through three gates.
   always_comb begin
-    winner = last_source;
-    any = 1'b0;
-    for (int k = 5; k >= 1; k--) begin
-      logic [3:0] index;
-      index = {1'b0, last_source} + 4'(k);
-      if (index >= 4'd5) begin
-        index = index - 4'd5;
-      end
-      if (source_valid[index[2:0]]) begin
-        winner = index[2:0];
-        any = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        logic i_after;
+        logic j_after;
+        i_after = 3'(i) > last_source;
+        j_after = 3'(j) > last_source;
+        ahead[i][j] = (j_after & ~i_after) | ((j_after == i_after) & (j < i));
       end
     end
-    grant = (any & accept) ? (5'b00001 << winner) : 5'b00000;
   end
 
+  for (genvar i = 0; i < 5; i++) begin : g_grant
+    assign grant[i] = source_valid[i] & accept & ~|(source_valid & ahead[i]);
+  end
+
+  assign granted = |grant;
   assign vrd_ready = grant[3:0];
   assign retire_ready = grant[4];
-
-  always_comb begin
-    in_data = retire_data;
-    for (int e = 0; e < 4; e++) begin
-      if (winner == 3'(e)) begin
-        in_data = vrd_data[e];
-        in_data[rve_pkg::VD_RULE_LSB + 8 +: 2] = 2'(e);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       last_source <= 3'd4;
-    end else if (grant != 5'b00000) begin
-      last_source <= winner;
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (grant[i]) begin
+          last_source <= 3'(i);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    in_data = {32{grant[4]}} & retire_data;
+    for (int e = 0; e < 4; e++) begin
+      logic [31:0] word;
+      word = vrd_data[e];
+      word[rve_pkg::VD_RULE_LSB + 8 +: 2] = 2'(e);
+      in_data = in_data | ({32{grant[e]}} & word);
     end
   end
 
@@ -98,9 +104,9 @@ module rve_collect (
       vd_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (direct) begin
-      vd_valid <= skid_valid | (grant != 5'b00000);
+      vd_valid <= skid_valid | granted;
       skid_valid <= 1'b0;
-    end else if (grant != 5'b00000) begin
+    end else if (granted) begin
       skid_valid <= 1'b1;
     end
   end
@@ -130,8 +136,8 @@ module rve_collect (
       done <= |grant[3:0];
       count_verdict <= grant[3:0];
       count_match <= grant[3:0] & {4{in_code == rve_pkg::VD_MATCH}};
-      count_stale <= (grant != 5'b00000) & (in_code == rve_pkg::VD_STALE);
-      count_undecided <= (grant != 5'b00000) & (in_code == rve_pkg::VD_UNDECIDED);
+      count_stale <= granted & (in_code == rve_pkg::VD_STALE);
+      count_undecided <= granted & (in_code == rve_pkg::VD_UNDECIDED);
     end
   end
 
@@ -143,10 +149,19 @@ module rve_collect (
   logic       measure;
   logic [4:0] age;
   logic [4:0] latency;
+  logic       contended;
 
-  assign age = vrd_age[winner[1:0]];
+  always_comb begin
+    age = '0;
+    contended = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      age = age | ({5{grant[e]}} & vrd_age[e]);
+      contended = contended | (grant[e] & vrd_contended[e]);
+    end
+  end
+
   assign latency = (age == 5'd31) ? 5'd31 : age + 5'd1;
-  assign measure = (|grant[3:0]) & ~vrd_contended[winner[1:0]] & direct;
+  assign measure = (|grant[3:0]) & ~contended & direct;
 
   always_ff @(posedge clk) begin
     if (reset | latency_clear) begin

@@ -49,8 +49,9 @@ module rve_csr (
   output logic                  latency_clear
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
+    DECODE,
     EXEC,
     GRANT,
     SEND,
@@ -65,18 +66,19 @@ module rve_csr (
   state_t       state;
   logic         request_seen;
   logic         armed;
+  logic         take;
   logic [14:0]  addr;
   logic         write;
-  logic [31:0]  wdata;
   logic         readback;
   logic [1:0]   engine;
   logic [1:0]   quarter;
   logic [3:0]   gnt_seen;
   logic         rvalid_seen;
-  logic [127:0] rdata_seen;
+  logic [127:0] word;
+  logic [9:0]   wdata;
   logic [15:0]  staged;
 
-  logic [15:0][31:0] staging;
+  logic [15:0][31:0]         staging;
   logic [COUNTERS-1:0][31:0] counter;
 
   // Request synchronizer. It comes out of reset as "requested", so that a
@@ -103,7 +105,9 @@ module rve_csr (
     core_in_reset <= reset | ~armed;
   end
 
-  // Address decode
+  assign take = (state == IDLE) & request_seen & armed;
+
+  // Address decode, registered in DECODE
   logic        sel_stage;
   logic        sel_commit;
   logic        sel_readback;
@@ -112,40 +116,54 @@ module rve_csr (
   logic        sel_latency;
   logic        sel_engine;
   logic        sel_block;
+  logic [15:0] stage_select;
+  logic [COUNTERS-1:0] counter_select;
   logic        mapped;
   logic        read_only;
   logic        commit_refused;
-  logic [4:0]  counter_index;
-  logic [31:0] read_value;
 
-  assign sel_stage = addr[14:4] == 11'h000;
-  assign sel_commit = addr == 15'h0010;
-  assign sel_readback = addr == 15'h0011;
-  assign sel_status = addr == 15'h0012;
-  assign sel_control = addr == 15'h0013;
-  assign sel_latency = addr == 15'h0014;
-  assign sel_engine = (addr[14:4] == 11'h004) & (addr[1:0] != 2'd3);
-  assign sel_block = (addr[14:3] == 12'h00A) & (addr[2:0] <= 3'd5);
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      sel_stage <= addr[14:4] == 11'h000;
+      sel_commit <= addr == 15'h0010;
+      sel_readback <= addr == 15'h0011;
+      sel_status <= addr == 15'h0012;
+      sel_control <= addr == 15'h0013;
+      sel_latency <= addr == 15'h0014;
+      sel_engine <= (addr[14:4] == 11'h004) & (addr[1:0] != 2'd3);
+      sel_block <= (addr[14:3] == 12'h00A) & (addr[2:0] <= 3'd5);
+      commit_refused <= staged != 16'hFFFF;
+      for (int n = 0; n < 16; n++) begin
+        stage_select[n] <= (addr[14:4] == 11'h000) & (addr[3:0] == 4'(n));
+      end
+      // Counters 0 to 11 are PASSES, VERDICTS and MATCHES of engines 0 to 3
+      // in address order; 12 to 17 follow the block counters' addresses.
+      for (int e = 0; e < 4; e++) begin
+        for (int k = 0; k < 3; k++) begin
+          counter_select[3 * e + k] <= (addr[14:4] == 11'h004) & (addr[3:2] == 2'(e)) &
+                                       (addr[1:0] == 2'(k));
+        end
+      end
+      for (int b = 0; b < 6; b++) begin
+        counter_select[12 + b] <= (addr[14:3] == 12'h00A) & (addr[2:0] == 3'(b));
+      end
+    end
+  end
+
   assign mapped = sel_stage | sel_commit | sel_readback | sel_status | sel_control |
                   sel_latency | sel_engine | sel_block;
   assign read_only = sel_status | sel_latency | sel_engine | sel_block;
-  assign commit_refused = sel_commit & (staged != 16'hFFFF);
 
-  // Counters 0 to 11 are PASSES, VERDICTS and MATCHES of engines 0 to 3 in
-  // address order; 12 to 17 follow the block counters' addresses.
-  assign counter_index = sel_engine ? {1'b0, addr[3:2], addr[1:0]} - {3'd0, addr[3:2]} :
-                                      5'd12 + {2'd0, addr[2:0]};
+  // Read value, from one-hot selects
+  logic [31:0] read_value;
 
   always_comb begin
-    read_value = 32'd0;
-    if (sel_stage) begin
-      read_value = staging[addr[3:0]];
-    end else if (sel_status) begin
-      read_value = {16'd0, staged};
-    end else if (sel_latency) begin
-      read_value = {27'd0, latency_max};
-    end else if (sel_engine | sel_block) begin
-      read_value = counter[counter_index];
+    read_value = {16'd0, {16{sel_status}} & staged} | {27'd0, {5{sel_latency}} & latency_max};
+    for (int n = 0; n < 16; n++) begin
+      read_value = read_value | ({32{stage_select[n]}} & staging[n]);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_value = read_value | ({32{counter_select[i]}} & counter[i]);
     end
   end
 
@@ -172,15 +190,19 @@ module rve_csr (
     end else begin
       latency_clear <= control_write & wdata[1];
       if (stage_write) begin
-        staged[addr[3:0]] <= 1'b1;
+        staged <= staged | stage_select;
       end
 
       case (state)
         IDLE: begin
-          if (request_seen & armed) begin
+          if (take) begin
             bridge_busy <= 1'b1;
-            state <= EXEC;
+            state <= DECODE;
           end
+        end
+
+        DECODE: begin
+          state <= EXEC;
         end
 
         EXEC: begin
@@ -240,34 +262,46 @@ module rve_csr (
 
   // Request copy and response
   always_ff @(posedge clk) begin
-    if ((state == IDLE) & request_seen & armed) begin
+    if (take) begin
       addr <= bridge_addr;
       write <= bridge_write;
-      wdata <= bridge_wdata;
     end
     if (state == EXEC) begin
       bridge_rdata <= write ? 32'd0 : read_value;
-      bridge_error <= ~mapped | (write & read_only) | (write & commit_refused);
+      bridge_error <= ~mapped | (write & read_only) | (write & sel_commit & commit_refused);
       readback <= sel_readback;
       engine <= wdata[9:8];
     end
   end
 
-  // Rule port data
+  // Word register
+  // It holds the write data four times over, or a quarter read back from an
+  // engine, so that each staging word loads from one place.
+  logic word_clock;
+
+  rve_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (take | (state == READ)),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word <= (state == READ) ? rld_rdata[engine] : {4{bridge_wdata}};
+  end
+
+  assign wdata = word[9:0];
+
+  // Rule port
   always_ff @(posedge clk) begin
     gnt_seen <= rld_gnt;
     rvalid_seen <= rld_rvalid[engine];
-    rdata_seen <= rld_rdata[engine];
 
     if (state == EXEC) begin
       rld_rule <= wdata[7:0];
       rld_write <= ~sel_readback;
     end
 
-    if ((state == GRANT) | (state == SEND) | (state == READ)) begin
-      rld_wdata <= staging[4 * quarter +: 4];
-      rld_quarter <= quarter;
-    end
 
     if (state == EXEC) begin
       quarter <= 2'd0;
@@ -278,16 +312,28 @@ module rve_csr (
     end
   end
 
+  logic quarter_clock;
+
+  rve_clock_gate u_quarter_gate (
+    .clk       (clk),
+    .enable    ((state == GRANT) | (state == SEND) | (state == READ)),
+    .scan_en   (scan_en),
+    .gated_clk (quarter_clock)
+  );
+
+  always_ff @(posedge quarter_clock) begin
+    rld_wdata <= staging[4 * quarter +: 4];
+    rld_quarter <= quarter;
+  end
+
   // Staging register, one clock gate per word
   for (genvar n = 0; n < 16; n++) begin : g_stage
     logic        load;
     logic        gated_clk;
-    logic [31:0] word;
     logic [31:0] stored;
 
-    assign load = (stage_write & (addr[3:0] == 4'(n))) |
+    assign load = (stage_write & stage_select[n]) |
                   ((state == READ) & rvalid_seen & (quarter == 2'(n / 4)));
-    assign word = (state == READ) ? rdata_seen[32 * (n % 4) +: 32] : wdata;
 
     rve_clock_gate u_gate (
       .clk       (clk),
@@ -297,13 +343,15 @@ module rve_csr (
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= word;
+      stored <= word[32 * (n % 4) +: 32];
     end
 
     assign staging[n] = stored;
   end
 
   // Counters
+  // Each counter has its own clock gate. The low half's all-ones state is
+  // kept in a flop, so the two 16-bit halves increment in parallel.
   logic [COUNTERS-1:0] event_in;
   logic                counter_clear;
 
@@ -315,14 +363,32 @@ module rve_csr (
                      count_match[0], count_verdict[0], count_pass[0]};
   assign counter_clear = control_write & wdata[0];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        gated_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+
+    rve_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (event_in[i] | counter_clear | reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (reset | counter_clear) begin
-        counter[i] <= 32'd0;
-      end else if (event_in[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+        low <= 16'd0;
+        high <= 16'd0;
+        low_full <= 1'b0;
+      end else begin
+        low <= low + 16'd1;
+        high <= high + {15'd0, low_full};
+        low_full <= low == 16'hFFFE;
       end
     end
+
+    assign counter[i] = {high, low};
   end
 
 endmodule

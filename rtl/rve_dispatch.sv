@@ -1,13 +1,14 @@
 // Dispatcher. Ring heads are read in rotation, one register-file read per
-// cycle, and checked two cycles later against the slot table: a candidate
-// waits, is retired, or joins its ring's pass of up to SLOTS candidates of
-// one packet, which goes to the engine one candidate a cycle once the engine
-// has room. A slot is released when its last candidate has been taken and no
-// candidate of its handle is open, counted per slot and handle bit 4 from
-// the queue write to the verdict.
+// cycle; the slot table is looked up two cycles after the read and the
+// decision is taken a cycle later: a candidate waits, is retired, or joins
+// its ring's pass of up to SLOTS candidates of one packet, which goes to the
+// engine one candidate a cycle once the engine has room. A slot is released
+// when its last candidate has been taken and no candidate of its handle is
+// open, counted per slot and handle bit 4 from the queue write to the verdict.
 module rve_dispatch (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // Candidate queue
   input  logic [3:0]            ring_valid,
@@ -56,6 +57,7 @@ module rve_dispatch (
   localparam logic [1:0] HOLDOFF = 2'd3;
 
   localparam int SLOTS = rve_pkg::SLOTS;
+  localparam int INDEX_BITS = $clog2(SLOTS);
 
   // Ring state
   logic [3:0]                  busy;
@@ -65,6 +67,9 @@ module rve_dispatch (
   logic                        s2_valid;
   logic [1:0]                  s2_ring;
   logic [41:0]                 s2_cand;
+  logic                        s3_valid;
+  logic [1:0]                  s3_ring;
+  logic [41:0]                 s3_cand;
 
   // Pass buffers
   logic [3:0][2:0]             pass_count;
@@ -82,7 +87,7 @@ module rve_dispatch (
   logic [3:0]                  eligible;
 
   // Slot accounting
-  logic [15:0][1:0][6:0]       open_count;
+  logic [15:0][1:0][7:0]       open_count;
   logic [15:0]                 last_taken;
 
   // Head read in rotation
@@ -116,38 +121,77 @@ module rve_dispatch (
       last_read <= 2'd3;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
     end else begin
       if (pick_any) begin
         last_read <= pick;
       end
       s1_valid <= pick_any;
       s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_ring <= pick;
     s2_ring <= s1_ring;
+    s3_ring <= s2_ring;
     if (s1_valid) begin
       s2_cand <= read_data;
     end
+    if (s2_valid) begin
+      s3_cand <= s2_cand;
+    end
   end
 
-  // Head check
+  // Head check, slot side
+  // The slot table is read in s2 and the results are registered. Nothing
+  // that a check reads can change against the candidate between s2 and s3,
+  // except that a packet can become complete, which only makes it wait once
+  // more. The ring stays busy until s3, so its pass cannot change either.
+  logic [7:0]  check_handle;
+  logic [3:0]  check_slot;
+  logic [12:0] window_end;
+  logic        check_waiting;
+  logic        check_held;
+  logic [11:0] check_length;
+
+  assign check_handle = s2_cand[7:0];
+  assign check_slot = check_handle[3:0];
+  assign check_waiting = (pending_valid[0] & (pending_handle[0] == check_handle)) |
+                         (pending_valid[1] & (pending_handle[1] == check_handle));
+  assign check_held = (slot_filling[check_slot] | slot_complete[check_slot]) &
+                      (slot_handle[check_slot] == check_handle);
+  assign check_length = slot_length[check_slot];
+  assign window_end = {2'd0, s2_cand[28:18]} + {1'b0, s2_cand[40:29]};
+
+  logic        waiting;
+  logic        held;
+  logic        complete;
+  logic [11:0] packet_length;
+  logic [11:0] stop;
+  logic        past_end;
+  logic        other_packet;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      waiting <= check_waiting;
+      held <= check_held;
+      complete <= slot_complete[check_slot];
+      packet_length <= check_length;
+      stop <= (window_end > {1'b0, check_length}) ? check_length : window_end[11:0];
+      past_end <= {1'b0, s2_cand[28:18]} >= check_length;
+      other_packet <= (pass_count[s2_ring] != 3'd0) & (pass_handle[s2_ring] != check_handle);
+    end
+  end
+
+  // Head check, decision
   logic [7:0]  cand_handle;
   logic [9:0]  cand_rule;
   logic [10:0] cand_start;
   logic [11:0] cand_length;
   logic        cand_last;
   logic [3:0]  cand_slot;
-  logic        waiting_sop;
-  logic        held;
-  logic        complete;
-  logic [11:0] packet_length;
-  logic [12:0] window_end;
-  logic [11:0] stop;
-  logic        past_end;
-  logic        other_packet;
   logic        take_stale;
   logic        take_release;
   logic        take_no_match;
@@ -155,35 +199,24 @@ module rve_dispatch (
   logic        consume;
   logic        retire_now;
 
-  assign cand_handle = s2_cand[7:0];
-  assign cand_rule = s2_cand[17:8];
-  assign cand_start = s2_cand[28:18];
-  assign cand_length = s2_cand[40:29];
-  assign cand_last = s2_cand[41];
+  assign cand_handle = s3_cand[7:0];
+  assign cand_rule = s3_cand[17:8];
+  assign cand_start = s3_cand[28:18];
+  assign cand_length = s3_cand[40:29];
+  assign cand_last = s3_cand[41];
   assign cand_slot = cand_handle[3:0];
 
-  assign waiting_sop = (pending_valid[0] & (pending_handle[0] == cand_handle)) |
-                       (pending_valid[1] & (pending_handle[1] == cand_handle));
-  assign held = (slot_filling[cand_slot] | slot_complete[cand_slot]) &
-                (slot_handle[cand_slot] == cand_handle);
-  assign complete = slot_complete[cand_slot];
-  assign packet_length = slot_length[cand_slot];
-  assign window_end = {2'd0, cand_start} + {1'b0, cand_length};
-  assign stop = (window_end > {1'b0, packet_length}) ? packet_length : window_end[11:0];
-  assign past_end = {1'b0, cand_start} >= packet_length;
-  assign other_packet = (pass_count[s2_ring] != 3'd0) & (pass_handle[s2_ring] != cand_handle);
-
-  assign take_stale = s2_valid & ~waiting_sop & ~held & ~retire_valid;
-  assign take_release = s2_valid & ~waiting_sop & held & complete & (cand_length == 12'd0);
-  assign take_no_match = s2_valid & ~waiting_sop & held & complete & (cand_length != 12'd0) &
+  assign take_stale = s3_valid & ~waiting & ~held & ~retire_valid;
+  assign take_release = s3_valid & ~waiting & held & complete & (cand_length == 12'd0);
+  assign take_no_match = s3_valid & ~waiting & held & complete & (cand_length != 12'd0) &
                          past_end & ~retire_valid;
-  assign take_pass = s2_valid & ~waiting_sop & held & complete & (cand_length != 12'd0) &
+  assign take_pass = s3_valid & ~waiting & held & complete & (cand_length != 12'd0) &
                      ~past_end & ~other_packet;
   assign consume = take_stale | take_release | take_no_match | take_pass;
   assign retire_now = take_stale | take_no_match;
 
   for (genvar r = 0; r < 4; r++) begin : g_pop
-    assign pop[r] = consume & (s2_ring == 2'(r));
+    assign pop[r] = consume & (s3_ring == 2'(r));
   end
 
   // Retire register
@@ -211,7 +244,7 @@ module rve_dispatch (
     logic add;
     logic last_send;
 
-    assign add = take_pass & (s2_ring == 2'(r));
+    assign add = take_pass & (s3_ring == 2'(r));
     assign last_send = sending[r] & (send_index[r] == pass_count[r] - 3'd1);
 
     always_ff @(posedge clk) begin
@@ -231,11 +264,11 @@ module rve_dispatch (
 
         if (pick_any & (pick == 2'(r))) begin
           busy[r] <= 1'b1;
-        end else if (s2_valid & (s2_ring == 2'(r))) begin
+        end else if (s3_valid & (s3_ring == 2'(r))) begin
           busy[r] <= 1'b0;
         end
 
-        if (s2_valid & (s2_ring == 2'(r)) & other_packet) begin
+        if (s3_valid & (s3_ring == 2'(r)) & other_packet) begin
           closed[r] <= 1'b1;
         end
 
@@ -266,23 +299,68 @@ module rve_dispatch (
       end else if (sending[r]) begin
         send_index[r] <= send_index[r] + 3'd1;
       end
+    end
 
-      if (add) begin
-        pass_handle[r] <= cand_handle;
-        pass_length[r] <= packet_length;
-        pass_rule[r][pass_count[r]] <= cand_rule[7:0];
-        pass_start[r][pass_count[r]] <= cand_start;
-        pass_stop[r][pass_count[r]] <= stop;
+    // Pass entries and descriptor registers, behind clock gates
+    logic pass_clock;
+    logic send_clock;
+
+    rve_clock_gate u_pass_gate (
+      .clk       (clk),
+      .enable    (add),
+      .scan_en   (scan_en),
+      .gated_clk (pass_clock)
+    );
+
+    logic [7:0]  handle;
+    logic [11:0] length;
+
+    always_ff @(posedge pass_clock) begin
+      handle <= cand_handle;
+      length <= packet_length;
+    end
+
+    assign pass_handle[r] = handle;
+    assign pass_length[r] = length;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+      logic       entry_clock;
+      logic [7:0] rule;
+      logic [10:0] start;
+      logic [11:0] window_stop;
+
+      rve_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (add & (pass_count[r] == 3'(i))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        rule <= cand_rule[7:0];
+        start <= cand_start;
+        window_stop <= stop;
       end
 
-      if (sending[r]) begin
-        dsp_end[r] <= last_send;
-        dsp_handle[r] <= pass_handle[r];
-        dsp_length[r] <= pass_length[r];
-        dsp_rule[r] <= pass_rule[r][send_index[r]];
-        dsp_start[r] <= pass_start[r][send_index[r]];
-        dsp_stop[r] <= pass_stop[r][send_index[r]];
-      end
+      assign pass_rule[r][i] = rule;
+      assign pass_start[r][i] = start;
+      assign pass_stop[r][i] = window_stop;
+    end
+
+    rve_clock_gate u_send_gate (
+      .clk       (clk),
+      .enable    (sending[r]),
+      .scan_en   (scan_en),
+      .gated_clk (send_clock)
+    );
+
+    always_ff @(posedge send_clock) begin
+      dsp_end[r] <= last_send;
+      dsp_handle[r] <= pass_handle[r];
+      dsp_length[r] <= pass_length[r];
+      dsp_rule[r] <= pass_rule[r][send_index[r][INDEX_BITS-1:0]];
+      dsp_start[r] <= pass_start[r][send_index[r][INDEX_BITS-1:0]];
+      dsp_stop[r] <= pass_stop[r][send_index[r][INDEX_BITS-1:0]];
     end
   end
 
@@ -302,7 +380,7 @@ module rve_dispatch (
           down_check = (take_stale | take_release | take_no_match) &
                        (cand_handle[4:0] == {1'(g), 4'(s)});
           down_done = done & (done_handle == {1'(g), 4'(s)});
-          open_count[s][g] <= open_count[s][g] + {6'd0, up} - {6'd0, down_check} - {6'd0, down_done};
+          open_count[s][g] <= open_count[s][g] + {7'd0, up} - {7'd0, down_check} - {7'd0, down_done};
         end
 
         if (slot_release[s] | ~slot_complete[s]) begin
@@ -312,7 +390,7 @@ module rve_dispatch (
         end
 
         slot_release[s] <= last_taken[s] & slot_complete[s] & ~slot_release[s] &
-                           (open_count[s][slot_handle[s][4]] == 7'd0);
+                           (open_count[s][slot_handle[s][4]] == 8'd0);
       end
     end
   end

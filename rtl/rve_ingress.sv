@@ -7,6 +7,8 @@
 module rve_ingress (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  reset_early,
+  input  logic                  scan_en,
 
   // Beat channel
   input  logic                  pf_beat_valid,
@@ -60,8 +62,10 @@ module rve_ingress (
   logic                       head_valid;
   logic                       head_ready;
   logic [BEAT_WIDTH-1:0]      head;
-  logic [1:0]                 held_valid;
-  logic [1:0][BEAT_WIDTH-1:0] held_beat;
+  logic                       spare_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BEAT_WIDTH-1:0]      spare_beat;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [127:0]               head_data;
   logic                       head_sop;
@@ -93,16 +97,17 @@ module rve_ingress (
   rve_skid #(
     .WIDTH (BEAT_WIDTH)
   ) u_beat_skid (
-    .clk        (clk),
-    .reset      (reset),
-    .in_valid   (pf_beat_valid),
-    .in_ready   (pf_beat_ready),
-    .in_data    (beat_in),
-    .out_valid  (head_valid),
-    .out_ready  (head_ready),
-    .out_data   (head),
-    .held_valid (held_valid),
-    .held_data  (held_beat)
+    .clk         (clk),
+    .reset       (reset),
+    .reset_early (reset_early),
+    .in_valid    (pf_beat_valid),
+    .in_ready    (pf_beat_ready),
+    .in_data     (beat_in),
+    .out_valid   (head_valid),
+    .out_ready   (head_ready),
+    .out_data    (head),
+    .spare_valid (spare_valid),
+    .spare_data  (spare_beat)
   );
 
   assign head_data = head[BEAT_WIDTH-1 -: 128];
@@ -112,39 +117,41 @@ module rve_ingress (
   assign head_bytes = head[3:0];
   assign head_count = (head_bytes == 4'd0) ? 5'd16 : {1'b0, head_bytes};
 
-  for (genvar i = 0; i < 2; i++) begin : g_pending
-    assign pending_valid[i] = held_valid[i] & held_beat[i][13];
-    assign pending_handle[i] = held_beat[i][11:4];
-  end
+  assign pending_valid = {spare_valid & spare_beat[13], head_valid & head_sop};
+  assign pending_handle = {spare_beat[11:4], head_handle};
 
   // Candidate skid buffer
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]        cand_held_valid;
-  logic [1:0][41:0]  cand_held;
+  logic        cand_spare_valid;
+  logic [41:0] cand_spare;
   /* verilator lint_on UNUSEDSIGNAL */
 
   rve_skid #(
     .WIDTH (42)
   ) u_cand_skid (
-    .clk        (clk),
-    .reset      (reset),
-    .in_valid   (pf_cand_valid),
-    .in_ready   (pf_cand_ready),
-    .in_data    ({pf_cand_last, pf_cand_length, pf_cand_start, pf_cand_rule, pf_cand_handle}),
-    .out_valid  (cand_valid),
-    .out_ready  (cand_ready),
-    .out_data   (cand_data),
-    .held_valid (cand_held_valid),
-    .held_data  (cand_held)
+    .clk         (clk),
+    .reset       (reset),
+    .reset_early (reset_early),
+    .in_valid    (pf_cand_valid),
+    .in_ready    (pf_cand_ready),
+    .in_data     ({pf_cand_last, pf_cand_length, pf_cand_start, pf_cand_rule, pf_cand_handle}),
+    .out_valid   (cand_valid),
+    .out_ready   (cand_ready),
+    .out_data    (cand_data),
+    .spare_valid (cand_spare_valid),
+    .spare_data  (cand_spare)
   );
 
   // Beat decision
   assign new_slot = head_handle[3:0];
   assign new_slot_free = ~slot_filling[new_slot] & ~slot_complete[new_slot];
-  assign take_sop = head_valid & head_sop & new_slot_free;
-  assign close_open = head_valid & head_sop & open;
   assign beat_past_end = open_length[11];
-  assign head_ready = ~head_sop | new_slot_free;
+
+  // A start of packet that finds a packet open closes it and is taken a
+  // cycle later, so that the two never write the slot table together.
+  assign close_open = head_valid & head_sop & open;
+  assign take_sop = head_valid & head_sop & new_slot_free & ~open;
+  assign head_ready = ~head_sop | (new_slot_free & ~open);
   assign write_beat = take_sop | (head_valid & ~head_sop & open & ~beat_past_end);
   assign drop_beat = head_valid & ~head_sop & (~open | beat_past_end);
   assign close_past_end = head_valid & ~head_sop & head_eop & open & beat_past_end;
@@ -175,46 +182,69 @@ module rve_ingress (
   end
 
   // Slot table
+  // A packet is closed one cycle after its last beat is taken, from the open
+  // slot and length registers, which keeps the head decode off the length
+  // registers. The slot stays filling for that cycle, so no start of packet
+  // can take it meanwhile.
+  logic close_pending;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      close_pending <= 1'b0;
       slot_filling <= '0;
       slot_complete <= '0;
     end else begin
+      close_pending <= (write_beat & head_eop) | close_open | close_past_end;
       for (int s = 0; s < 16; s++) begin
         if (slot_release[s]) begin
           slot_complete[s] <= 1'b0;
         end
       end
-      if (close_open) begin
+      if (close_pending) begin
         slot_filling[open_slot] <= 1'b0;
         slot_complete[open_slot] <= 1'b1;
       end
-      if (write_beat & head_eop) begin
-        slot_filling[beat_slot] <= 1'b0;
-        slot_complete[beat_slot] <= 1'b1;
-      end else if (take_sop) begin
+      if (take_sop) begin
         slot_filling[new_slot] <= 1'b1;
-      end
-      if (close_past_end) begin
-        slot_filling[open_slot] <= 1'b0;
-        slot_complete[open_slot] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_sop) begin
-      slot_handle[new_slot] <= head_handle;
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    logic        handle_clock;
+    logic        length_clock;
+    logic [7:0]  handle;
+    logic [11:0] length;
+
+    rve_clock_gate u_handle_gate (
+      .clk       (clk),
+      .enable    (take_sop & (new_slot == 4'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (handle_clock)
+    );
+
+    rve_clock_gate u_length_gate (
+      .clk       (clk),
+      .enable    (close_pending & (open_slot == 4'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (length_clock)
+    );
+
+    always_ff @(posedge handle_clock) begin
+      handle <= head_handle;
     end
-    if (close_open | close_past_end) begin
-      slot_length[open_slot] <= open_length;
+
+    always_ff @(posedge length_clock) begin
+      length <= open_length;
     end
-    if (write_beat & head_eop) begin
-      slot_length[beat_slot] <= next_length;
-    end
+
+    assign slot_handle[s] = handle;
+    assign slot_length[s] = length;
   end
 
   // Bank write register
+  logic write_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
@@ -223,12 +253,17 @@ module rve_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_beat) begin
-      write_bank <= beat_index[2:0];
-      write_row <= {beat_slot, beat_index[6:3]};
-      write_data <= head_data;
-    end
+  rve_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_beat),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_bank <= beat_index[2:0];
+    write_row <= {beat_slot, beat_index[6:3]};
+    write_data <= head_data;
   end
 
   // Counter events

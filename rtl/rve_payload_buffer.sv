@@ -38,27 +38,26 @@ module rve_payload_buffer (
   logic [7:0][1:0]              read_engine;
 
   // Request queues
+  // Every free entry loads the request pins, valid or not, so that the
+  // engine's request valid reaches only the valid flags.
   for (genvar e = 0; e < 4; e++) begin : g_queue
+    logic [DEPTH-1:0]       shifted_valid;
+    logic [DEPTH-1:0][10:0] shifted_addr;
     logic [DEPTH-1:0]       valid_next;
-    logic [DEPTH-1:0][10:0] addr_next;
 
     always_comb begin
-      valid_next = queue_valid[e];
-      addr_next = queue_addr[e];
+      shifted_valid = queue_valid[e];
+      shifted_addr = queue_addr[e];
       if (pop[e]) begin
         for (int i = 0; i < DEPTH - 1; i++) begin
-          valid_next[i] = queue_valid[e][i+1];
-          addr_next[i] = queue_addr[e][i+1];
+          shifted_valid[i] = queue_valid[e][i+1];
+          shifted_addr[i] = queue_addr[e][i+1];
         end
-        valid_next[DEPTH-1] = 1'b0;
+        shifted_valid[DEPTH-1] = 1'b0;
       end
-      if (pbr_req_valid[e]) begin
-        for (int i = DEPTH - 1; i >= 0; i--) begin
-          if (!valid_next[i] && (i == 0 || valid_next[i-1])) begin
-            valid_next[i] = 1'b1;
-            addr_next[i] = pbr_req_addr[e];
-          end
-        end
+      for (int i = 0; i < DEPTH; i++) begin
+        valid_next[i] = shifted_valid[i] |
+                        (pbr_req_valid[e] & ((i == 0) || shifted_valid[(i == 0) ? 0 : i - 1]));
       end
     end
 
@@ -71,7 +70,9 @@ module rve_payload_buffer (
     end
 
     always_ff @(posedge clk) begin
-      queue_addr[e] <= addr_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_addr[e][i] <= shifted_valid[i] ? shifted_addr[i] : pbr_req_addr[e];
+      end
     end
 
     assign pop[e] = |{grant[7][e], grant[6][e], grant[5][e], grant[4][e],

@@ -2,11 +2,14 @@
 // a clock edge; the two plain stages behind them also align its assertion to
 // the clock, because every other register takes the reset synchronously and
 // an unaligned assertion could land in their setup window. In test mode the
-// reset comes straight from the pin.
+// reset comes straight from the pin. reset_early leads reset by one cycle
+// at both ends, for the ready flops at the pins, so that no port shows ready
+// at an edge where the logic behind it is in reset.
 module rve_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic reset_early,
   output logic reset
 );
 
@@ -30,6 +33,7 @@ module rve_reset_sync (
     align2 <= align1;
   end
 
+  assign reset_early = test_mode ? ~rst_n : ~align1;
   assign reset = test_mode ? ~rst_n : ~align2;
 
 endmodule

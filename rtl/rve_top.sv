@@ -48,21 +48,28 @@ module rve_top (
 );
 
   // Resets
+  // The early outputs lead their resets by one cycle at both ends. The pin
+  // ready flops and hreadyout take them, so that no port shows ready at an
+  // edge where the logic behind it is in reset.
   logic core_reset;
+  logic core_reset_early;
   logic fabric_reset;
+  logic fabric_reset_early;
 
   rve_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .reset_early (core_reset_early),
+    .reset       (core_reset)
   );
 
   rve_reset_sync u_fabric_reset (
-    .clk       (hclk),
-    .rst_n     (hresetn),
-    .test_mode (test_mode),
-    .reset     (fabric_reset)
+    .clk         (hclk),
+    .rst_n       (hresetn),
+    .test_mode   (test_mode),
+    .reset_early (fabric_reset_early),
+    .reset       (fabric_reset)
   );
 
   // Ingress
@@ -87,6 +94,8 @@ module rve_top (
   rve_ingress u_ingress (
     .clk            (clk),
     .reset          (core_reset),
+    .reset_early    (core_reset_early),
+    .scan_en        (scan_en),
     .pf_beat_valid  (pf_beat_valid),
     .pf_beat_ready  (pf_beat_ready),
     .pf_beat_data   (pf_beat_data),
@@ -184,6 +193,7 @@ module rve_top (
   rve_dispatch u_dispatch (
     .clk            (clk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .ring_valid     (ring_valid),
     .read           (queue_read),
     .read_ring      (queue_read_ring),
@@ -275,6 +285,7 @@ module rve_top (
   rve_ahb_slave u_ahb_slave (
     .hclk           (hclk),
     .reset          (fabric_reset),
+    .reset_early    (fabric_reset_early),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),
@@ -332,9 +343,14 @@ module rve_top (
   );
 
   // Engines
+  // The engines take the core reset from a flop of their own, which follows
+  // core_reset exactly, so that the reset tree of the top stays off their
+  // pins.
   logic engine_rst_n;
 
-  assign engine_rst_n = ~core_reset;
+  always_ff @(posedge clk) begin
+    engine_rst_n <= ~core_reset_early;
+  end
 
   rve_engine u_engine0 (
     .clk           (clk),
