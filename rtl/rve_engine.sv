@@ -121,6 +121,8 @@ module rve_engine
   logic [3:0]              rule_enable;
   logic                    rule_write;
   logic [7:0]              rule_address;
+  logic                    write_capture;
+  logic                    write_clk;
   logic [127:0]            rule_wdata;
   logic [RULE_BITS-1:0]    rule_rdata;
   logic [SLOTS-1:0]        arm;
@@ -159,7 +161,7 @@ module rve_engine
     .rule_enable      (rule_enable),
     .rule_write       (rule_write),
     .rule_address     (rule_address),
-    .rule_wdata       (rule_wdata),
+    .write_capture    (write_capture),
     .arm              (arm),
     .arm_used         (arm_used),
     .arm_start        (arm_start),
@@ -175,11 +177,22 @@ module rve_engine
     .rld_write        (rld_write_pin),
     .rld_rule         (rld_rule_pin),
     .rld_quarter      (rld_quarter_pin),
-    .rld_wdata        (rld_wdata_pin),
     .rld_gnt          (rld_gnt),
     .readback_valid   (readback_valid),
     .readback_quarter (readback_quarter)
   );
+
+  // Write data, held for the write in the next cycle
+  rve_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_capture),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    rule_wdata <= rld_wdata_pin;
+  end
 
   // Rule store, quarter q in macro q
   for (genvar q = 0; q < 4; q++) begin : g_rule_store
@@ -246,13 +259,13 @@ module rve_engine
 
   // Rule decode on the fetch path
   logic [2*POSITIONS-1:0]        decoded_content_index;
-  logic [3*LIMIT_BITS-1:0]       decoded_gap_min;
-  logic [3*LIMIT_BITS-1:0]       decoded_gap_max;
   logic [3*7-1:0]                decoded_gap_ok;
-  logic [3*10-1:0]               decoded_gap_max_ge;
-  logic [3*7-1:0]                decoded_gap_min_le;
-  logic [3*3-1:0]                decoded_span_ge;
-  logic [3*(LIMIT_BITS+2)-1:0]   decoded_span_less_three;
+  logic [3*14-1:0]               decoded_gap_max_ge;
+  logic [3*11-1:0]               decoded_gap_min_le;
+  logic [3*11-1:0]               decoded_span_ge;
+  logic [3*12-1:0]               decoded_low_base;
+  logic [3*12-1:0]               decoded_high_base;
+  logic [3*12-1:0]               decoded_span_base;
   logic [11:0]                   decoded_first_low;
   logic [11:0]                   decoded_first_high;
 
@@ -260,13 +273,13 @@ module rve_engine
     .rule            (rule_rdata),
     .window_start    (arm_start),
     .content_index   (decoded_content_index),
-    .gap_min         (decoded_gap_min),
-    .gap_max         (decoded_gap_max),
     .gap_ok          (decoded_gap_ok),
     .gap_max_ge      (decoded_gap_max_ge),
     .gap_min_le      (decoded_gap_min_le),
     .span_ge         (decoded_span_ge),
-    .span_less_three (decoded_span_less_three),
+    .low_base        (decoded_low_base),
+    .high_base       (decoded_high_base),
+    .span_base       (decoded_span_base),
     .first_low       (decoded_first_low),
     .first_high      (decoded_first_high)
   );
@@ -287,13 +300,13 @@ module rve_engine
       .arm_used             (arm_used),
       .rule_word            (rule_rdata),
       .rule_content_index   (decoded_content_index),
-      .rule_gap_min         (decoded_gap_min),
-      .rule_gap_max         (decoded_gap_max),
       .rule_gap_ok          (decoded_gap_ok),
       .rule_gap_max_ge      (decoded_gap_max_ge),
       .rule_gap_min_le      (decoded_gap_min_le),
       .rule_span_ge         (decoded_span_ge),
-      .rule_span_less_three (decoded_span_less_three),
+      .rule_low_base        (decoded_low_base),
+      .rule_high_base       (decoded_high_base),
+      .rule_span_base       (decoded_span_base),
       .rule_first_low       (decoded_first_low),
       .rule_first_high      (decoded_first_high),
       .cand_start           (arm_start),

@@ -32,7 +32,7 @@ module rve_engine_ctrl
   output logic [3:0]                   rule_enable,
   output logic                         rule_write,
   output logic [7:0]                   rule_address,
-  output logic [127:0]                 rule_wdata,
+  output logic                         write_capture,
 
   output logic [SLOTS-1:0]             arm,
   output logic                         arm_used,
@@ -51,7 +51,6 @@ module rve_engine_ctrl
   input  logic                         rld_write,
   input  logic [7:0]                   rld_rule,
   input  logic [1:0]                   rld_quarter,
-  input  logic [127:0]                 rld_wdata,
   output logic                         rld_gnt,
   output logic                         readback_valid,
   output logic [1:0]                   readback_quarter
@@ -83,21 +82,32 @@ module rve_engine_ctrl
   logic [10:0]             next_high;
   logic [10:0]             dsp_last;
   logic                    next_free;
+  logic [SLOTS-1:0]        next_fill;
+  logic [SLOTS-1:0]        next_filled;
 
   assign dsp_last = 11'(dsp_stop - 12'd1);
 
+  // next_fill marks the entry that the next candidate goes into and
+  // next_filled the entries in use, both kept apart from next_count to spare
+  // the entry write enables a decode.
   always_ff @(posedge clk) begin
     if (reset) begin
       next_count <= '0;
+      next_fill <= SLOTS'(1);
+      next_filled <= '0;
       next_complete <= 1'b0;
       next_requested <= 1'b0;
     end else if (next_free) begin
       next_count <= '0;
+      next_fill <= SLOTS'(1);
+      next_filled <= '0;
       next_complete <= 1'b0;
       next_requested <= 1'b0;
     end else begin
       if (dsp_valid) begin
         next_count <= next_count + SLOT_BITS'(1);
+        next_fill <= next_fill << 1;
+        next_filled <= next_filled | next_fill;
         next_complete <= dsp_end;
       end
       if (pass_taken) begin
@@ -112,8 +122,8 @@ module rve_engine_ctrl
       logic [RANK_BITS-1:0] rank;
       rank = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (SLOT_BITS'(s) < next_count) begin
-          if (next_last[s] <= dsp_last) begin
+        if (next_filled[s]) begin
+          if ({1'b0, next_last[s]} < dsp_stop) begin
             rank = rank + RANK_BITS'(1);
           end else begin
             next_rank[s] <= next_rank[s] + RANK_BITS'(1);
@@ -121,7 +131,7 @@ module rve_engine_ctrl
         end
       end
       for (int s = 0; s < SLOTS; s++) begin
-        if (SLOT_BITS'(s) == next_count) begin
+        if (next_fill[s]) begin
           next_rule[s] <= dsp_rule;
           next_start[s] <= dsp_start;
           next_last[s] <= dsp_last;
@@ -129,14 +139,14 @@ module rve_engine_ctrl
         end
       end
       next_handle <= dsp_handle;
-      if (next_count == '0) begin
+      if (next_filled[0] == 1'b0) begin
         next_low <= dsp_start;
         next_high <= dsp_last;
       end else begin
         if (dsp_start < next_low) begin
           next_low <= dsp_start;
         end
-        if (dsp_last > next_high) begin
+        if ({1'b0, next_high} + 12'd1 < dsp_stop) begin
           next_high <= dsp_last;
         end
       end
@@ -174,6 +184,22 @@ module rve_engine_ctrl
   assign reserve = fetch_start;
   assign reserve_count = (QUEUE_BITS+1)'(next_count);
 
+  logic                    fetching_next;
+  logic [SLOT_BITS-1:0]    fetch_step_next;
+
+  always_comb begin
+    fetching_next = fetching;
+    fetch_step_next = fetch_step;
+    if (fetch_start) begin
+      fetching_next = 1'b1;
+      fetch_step_next = '0;
+    end else if (next_free) begin
+      fetching_next = 1'b0;
+    end else if (fetching) begin
+      fetch_step_next = fetch_step + SLOT_BITS'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       delivering <= 1'b0;
@@ -186,14 +212,10 @@ module rve_engine_ctrl
       end else if (delivered_last) begin
         delivering <= 1'b0;
       end
+      fetching <= fetching_next;
+      fetch_step <= fetch_step_next;
       if (fetch_start) begin
-        fetching <= 1'b1;
-        fetch_step <= '0;
         base <= queue_add(base, next_count);
-      end else if (next_free) begin
-        fetching <= 1'b0;
-      end else if (fetching) begin
-        fetch_step <= fetch_step + SLOT_BITS'(1);
       end
     end
   end
@@ -234,6 +256,29 @@ module rve_engine_ctrl
   end
 
   // Rule port: grant between fetches, readback one quarter per cycle
+  logic                    readback_start;
+  logic                    readback_active_next;
+  logic [1:0]              readback_step_next;
+  logic [7:0]              readback_rule_next;
+
+  assign readback_start = rld_gnt && rld_valid && !rld_write;
+
+  always_comb begin
+    readback_active_next = readback_active;
+    readback_step_next = readback_step;
+    readback_rule_next = readback_rule;
+    if (readback_start) begin
+      readback_active_next = 1'b1;
+      readback_step_next = '0;
+      readback_rule_next = rld_rule;
+    end else if (readback_active) begin
+      readback_step_next = readback_step + 2'd1;
+      if (readback_step == 2'd3) begin
+        readback_active_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rld_gnt <= 1'b0;
@@ -241,22 +286,13 @@ module rve_engine_ctrl
       readback_step <= '0;
     end else begin
       rld_gnt <= rld_req && (rld_gnt || (!fetching && !fetch_start));
-      if (rld_gnt && rld_valid && !rld_write) begin
-        readback_active <= 1'b1;
-        readback_step <= '0;
-      end else if (readback_active) begin
-        readback_step <= readback_step + 2'd1;
-        if (readback_step == 2'd3) begin
-          readback_active <= 1'b0;
-        end
-      end
+      readback_active <= readback_active_next;
+      readback_step <= readback_step_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rld_gnt && rld_valid && !rld_write) begin
-      readback_rule <= rld_rule;
-    end
+    readback_rule <= readback_rule_next;
   end
 
   // The read of quarter q returns in the next cycle
@@ -272,37 +308,48 @@ module rve_engine_ctrl
     readback_quarter <= readback_step;
   end
 
-  // Rule macros
-  logic                    fetch_read;
-  logic [7:0]              fetch_rule;
+  // Rule macros, driven from registers. Reads are set up a cycle ahead and a
+  // write goes out in the cycle after its quarter reached the port register,
+  // with its data held in rve_engine. The two never meet, because the grant
+  // keeps fetches off and no write comes during a readback.
+  logic                    write_now;
 
-  always_comb begin
-    fetch_read = 1'b0;
-    fetch_rule = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (fetch_step == SLOT_BITS'(s)) begin
-        fetch_read = fetching && (SLOT_BITS'(s) < next_count);
-        fetch_rule = next_rule[s];
+  assign write_now = rld_gnt && rld_valid && rld_write;
+  assign write_capture = write_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rule_enable <= '0;
+      rule_write <= 1'b0;
+    end else begin
+      rule_enable <= '0;
+      rule_write <= write_now;
+      if (write_now) begin
+        rule_enable <= 4'b0001 << rld_quarter;
+      end else if (fetching_next) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if ((fetch_step_next == SLOT_BITS'(s)) && next_filled[s]) begin
+            rule_enable <= 4'b1111;
+          end
+        end
+      end else if (readback_active_next) begin
+        rule_enable <= 4'b0001 << readback_step_next;
       end
     end
   end
 
-  always_comb begin
-    rule_write = 1'b0;
-    rule_wdata = rld_wdata;
-    if (fetch_read) begin
-      rule_enable = 4'b1111;
-      rule_address = fetch_rule;
-    end else if (readback_active) begin
-      rule_enable = 4'b0001 << readback_step;
-      rule_address = readback_rule;
-    end else if (rld_gnt && rld_valid && rld_write) begin
-      rule_enable = 4'b0001 << rld_quarter;
-      rule_write = 1'b1;
-      rule_address = rld_rule;
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      rule_address <= rld_rule;
+    end else if (fetching_next) begin
+      rule_address <= readback_rule_next;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (fetch_step_next == SLOT_BITS'(s)) begin
+          rule_address <= next_rule[s];
+        end
+      end
     end else begin
-      rule_enable = 4'b0000;
-      rule_address = '0;
+      rule_address <= readback_rule_next;
     end
   end
 

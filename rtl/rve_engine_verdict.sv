@@ -59,41 +59,54 @@ module rve_engine_verdict
   end
 
   // Port register handshake. vrd_ready is the collector's grant of this
-  // cycle, so it only selects between held and next values.
-  logic                    stall;
-  logic                    port_free;
+  // cycle and arrives late, so every register that depends on it is built
+  // for both values of the grant and vrd_ready only picks one.
   logic                    head_ready;
+  logic                    take_if_ready;
+  logic                    take_if_held;
   logic                    take;
+  logic                    stall;
   logic [QUEUE_BITS-1:0]   head_next;
+  logic [31:0]             head_word;
+  logic [4:0]              head_age;
+  logic                    head_contended;
 
-  assign stall = vrd_valid && !vrd_ready;
-  assign port_free = !vrd_valid || vrd_ready;
   assign head_ready = entry_valid[head] || arriving[head];
-  assign take = port_free && head_ready;
+  assign take_if_ready = head_ready;
+  assign take_if_held = !vrd_valid && head_ready;
+  assign take = vrd_ready ? take_if_ready : take_if_held;
+  assign stall = vrd_valid && !vrd_ready;
   assign head_next = (head == QUEUE_BITS'(QUEUE - 1)) ? '0 : head + QUEUE_BITS'(1);
+  assign head_word = entry_valid[head] ? entry_word[head] : arriving_word[head];
+  assign head_age = entry_valid[head] ? age_step(entry_age[head]) : AGE_AT_QUEUE;
+  assign head_contended = entry_valid[head] && entry_contended[head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       vrd_valid <= 1'b0;
-    end else if (port_free) begin
+    end else if (vrd_ready || !vrd_valid) begin
       vrd_valid <= head_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      if (entry_valid[head]) begin
-        vrd_data <= entry_word[head];
-        vrd_age <= age_step(entry_age[head]);
-        vrd_contended <= entry_contended[head];
-      end else begin
-        vrd_data <= arriving_word[head];
-        vrd_age <= AGE_AT_QUEUE;
-        vrd_contended <= 1'b0;
+      vrd_data <= head_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vrd_ready) begin
+      if (take_if_ready) begin
+        vrd_age <= head_age;
+        vrd_contended <= head_contended;
       end
-    end else if (stall) begin
+    end else if (vrd_valid) begin
       vrd_age <= age_step(vrd_age);
       vrd_contended <= 1'b1;
+    end else if (take_if_held) begin
+      vrd_age <= head_age;
+      vrd_contended <= head_contended;
     end
   end
 
@@ -129,12 +142,18 @@ module rve_engine_verdict
     end
   end
 
-  // Positions reserved by started passes
+  // Positions reserved by started passes, one fewer for each verdict taken
+  logic [QUEUE_BITS:0]     reserved_kept;
+  logic [QUEUE_BITS:0]     reserved_taken;
+
+  assign reserved_kept = reserved + (reserve ? reserve_count : '0);
+  assign reserved_taken = reserved_kept - (QUEUE_BITS+1)'(1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + (reserve ? reserve_count : '0) - (take ? (QUEUE_BITS+1)'(1) : '0);
+      reserved <= take ? reserved_taken : reserved_kept;
     end
   end
 

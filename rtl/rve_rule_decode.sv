@@ -5,13 +5,13 @@ module rve_rule_decode
   input  logic [RULE_BITS-1:0]         rule,
   input  logic [10:0]                  window_start,
   output logic [2*POSITIONS-1:0]       content_index,
-  output logic [3*LIMIT_BITS-1:0]      gap_min,
-  output logic [3*LIMIT_BITS-1:0]      gap_max,
   output logic [3*7-1:0]               gap_ok,
-  output logic [3*10-1:0]              gap_max_ge,
-  output logic [3*7-1:0]               gap_min_le,
-  output logic [3*3-1:0]               span_ge,
-  output logic [3*(LIMIT_BITS+2)-1:0]  span_less_three,
+  output logic [3*14-1:0]              gap_max_ge,
+  output logic [3*11-1:0]              gap_min_le,
+  output logic [3*11-1:0]              span_ge,
+  output logic [3*12-1:0]              low_base,
+  output logic [3*12-1:0]              high_base,
+  output logic [3*12-1:0]              span_base,
   output logic [11:0]                  first_low,
   output logic [11:0]                  first_high
 );
@@ -45,24 +45,27 @@ module rve_rule_decode
   assign first_low = {1'b0, window_start} + {1'b0, limit_min[0]};
   assign first_high = {1'b0, window_start} + {1'b0, limit_max[0]};
 
-  // Gap flags of contents 1 to 3
+  // Gap flags of contents 1 to 3, and the bounds of an interval made by an
+  // end in lane 0, less 3, in the frame of the group after next
   always_comb begin
+    logic [11:0] span;
     for (int k = 1; k < CONTENTS; k++) begin
-      gap_min[LIMIT_BITS*(k-1) +: LIMIT_BITS] = limit_min[k];
-      gap_max[LIMIT_BITS*(k-1) +: LIMIT_BITS] = limit_max[k];
       for (int gap = 0; gap < 7; gap++) begin
         gap_ok[7*(k-1) + gap] = (limit_min[k] <= LIMIT_BITS'(gap)) && (limit_max[k] >= LIMIT_BITS'(gap));
       end
-      for (int n = 1; n <= 10; n++) begin
-        gap_max_ge[10*(k-1) + n - 1] = limit_max[k] >= LIMIT_BITS'(n);
+      for (int n = 1; n <= 14; n++) begin
+        gap_max_ge[14*(k-1) + n - 1] = limit_max[k] >= LIMIT_BITS'(n);
       end
-      for (int n = 4; n <= 10; n++) begin
-        gap_min_le[7*(k-1) + n - 4] = limit_min[k] <= LIMIT_BITS'(n);
+      for (int n = 4; n <= 14; n++) begin
+        gap_min_le[11*(k-1) + n - 4] = limit_min[k] <= LIMIT_BITS'(n);
       end
-      span_less_three[(LIMIT_BITS+2)*(k-1) +: LIMIT_BITS+2] = {2'b00, limit_max[k]} - {2'b00, limit_min[k]} - (LIMIT_BITS+2)'(3);
-      for (int n = 0; n < 3; n++) begin
-        span_ge[3*(k-1) + n] = {1'b0, limit_max[k]} >= {1'b0, limit_min[k]} + (LIMIT_BITS+1)'(n);
+      span = {1'b0, limit_max[k]} - {1'b0, limit_min[k]};
+      for (int n = 0; n <= 10; n++) begin
+        span_ge[11*(k-1) + n] = !span[11] && (span[10:0] >= 11'(n));
       end
+      low_base[12*(k-1) +: 12] = {1'b0, limit_min[k]} - 12'd3;
+      high_base[12*(k-1) +: 12] = {1'b0, limit_max[k]} - 12'd3;
+      span_base[12*(k-1) +: 12] = span - 12'd3;
     end
   end
 

@@ -18,13 +18,13 @@ module rve_slot
   input  logic                         arm_used,
   input  logic [RULE_BITS-1:0]         rule_word,
   input  logic [2*POSITIONS-1:0]       rule_content_index,
-  input  logic [3*LIMIT_BITS-1:0]      rule_gap_min,
-  input  logic [3*LIMIT_BITS-1:0]      rule_gap_max,
   input  logic [3*7-1:0]               rule_gap_ok,
-  input  logic [3*10-1:0]              rule_gap_max_ge,
-  input  logic [3*7-1:0]               rule_gap_min_le,
-  input  logic [3*3-1:0]               rule_span_ge,
-  input  logic [3*(LIMIT_BITS+2)-1:0]  rule_span_less_three,
+  input  logic [3*14-1:0]              rule_gap_max_ge,
+  input  logic [3*11-1:0]              rule_gap_min_le,
+  input  logic [3*11-1:0]              rule_span_ge,
+  input  logic [3*12-1:0]              rule_low_base,
+  input  logic [3*12-1:0]              rule_high_base,
+  input  logic [3*12-1:0]              rule_span_base,
   input  logic [11:0]                  rule_first_low,
   input  logic [11:0]                  rule_first_high,
   input  logic [10:0]                  cand_start,
@@ -42,21 +42,7 @@ module rve_slot
   output logic [QUEUE_BITS-1:0]        verdict_position
 );
 
-  localparam int ENTRY_BITS = 12;
-
   localparam int SOURCES = 2 + LANES;
-
-  // An entry as the lanes see it: its flags against the lane offsets and
-  // where its bounds come from (older, newer, or an end in lane j)
-  typedef struct packed {
-    logic                  valid;
-    logic [LANES-1:0]      pending;
-    logic [LANES-1:0]      low_ok;
-    logic [LANES-1:0]      high_ok;
-    logic                  keep;
-    logic [SOURCES-1:0]    low_source;
-    logic [SOURCES-1:0]    high_source;
-  } entry_t;
 
   // Rule and candidate registers, loaded once per pass
   logic                    rule_clk;
@@ -70,13 +56,13 @@ module rve_slot
   logic [1:0]              last_content;
   logic                    rule_valid;
   logic [1:0]              content_index [POSITIONS];
-  logic [LIMIT_BITS-1:0]   gap_min [1:3];
-  logic [LIMIT_BITS-1:0]   gap_max [1:3];
   logic [6:0]              gap_ok [1:3];
-  logic [10:1]             gap_max_ge [1:3];
-  logic [10:4]             gap_min_le [1:3];
-  logic [2:0]              span_ge [1:3];
-  logic [LIMIT_BITS+1:0]   span_less_three [1:3];
+  logic [14:1]             gap_max_ge [1:3];
+  logic [14:4]             gap_min_le [1:3];
+  logic [10:0]             span_ge [1:3];
+  logic [11:0]             low_base [1:3];
+  logic [11:0]             high_base [1:3];
+  logic [11:0]             span_base [1:3];
   logic [11:0]             first_low;
   logic [11:0]             first_high;
   logic [10:0]             window_start;
@@ -106,13 +92,13 @@ module rve_slot
     last_content <= rule_word[CONTENT_COUNT_LSB +: 2];
     rule_valid <= rule_word[RULE_VALID_BIT];
     for (int k = 1; k < CONTENTS; k++) begin
-      gap_min[k] <= rule_gap_min[LIMIT_BITS*(k-1) +: LIMIT_BITS];
-      gap_max[k] <= rule_gap_max[LIMIT_BITS*(k-1) +: LIMIT_BITS];
       gap_ok[k] <= rule_gap_ok[7*(k-1) +: 7];
-      gap_max_ge[k] <= rule_gap_max_ge[10*(k-1) +: 10];
-      gap_min_le[k] <= rule_gap_min_le[7*(k-1) +: 7];
-      span_ge[k] <= rule_span_ge[3*(k-1) +: 3];
-      span_less_three[k] <= rule_span_less_three[(LIMIT_BITS+2)*(k-1) +: LIMIT_BITS+2];
+      gap_max_ge[k] <= rule_gap_max_ge[14*(k-1) +: 14];
+      gap_min_le[k] <= rule_gap_min_le[11*(k-1) +: 11];
+      span_ge[k] <= rule_span_ge[11*(k-1) +: 11];
+      low_base[k] <= rule_low_base[12*(k-1) +: 12];
+      high_base[k] <= rule_high_base[12*(k-1) +: 12];
+      span_base[k] <= rule_span_base[12*(k-1) +: 12];
     end
     first_low <= rule_first_low;
     first_high <= rule_first_high;
@@ -230,17 +216,25 @@ module rve_slot
     compare_group <= lane_group;
   end
 
-  // Pass state: state vector, ends per content and lane, interval entries
+  // Pass state: state vector, ends per content and lane, interval entries.
+  // The insert of a group's ends is split in two. Its lane decisions are
+  // registered as one-hot selects, together with the flags that the next
+  // insert tests first, and the entry bounds are selected a cycle later.
   logic [POSITIONS-1:0]    state;
   logic [LANES-1:0]        content_end [CONTENTS];
   logic [LANES-1:0]        table_open [1:3];
-  logic                    older_valid [1:3];
-  logic [ENTRY_BITS-1:0]   older_low [1:3];
-  logic [ENTRY_BITS-1:0]   older_high [1:3];
-  logic                    newer_valid [1:3];
-  logic [ENTRY_BITS-1:0]   newer_low [1:3];
-  logic [ENTRY_BITS-1:0]   newer_high [1:3];
-  logic [ENTRY_BITS:0]     newer_margin [1:3];
+  logic [10:0]             older_low [1:3];
+  logic [10:0]             older_high [1:3];
+  logic [10:0]             newer_low [1:3];
+  logic [10:0]             newer_high [1:3];
+  logic [11:0]             newer_margin [1:3];
+  logic [SOURCES-1:0]      older_low_select [1:3];
+  logic [SOURCES-1:0]      older_high_select [1:3];
+  logic [SOURCES-1:0]      newer_low_select [1:3];
+  logic [SOURCES-1:0]      newer_high_select [1:3];
+  logic [LANES-1:0]        older_pending [1:3];
+  logic [LANES-1:0]        newer_pending [1:3];
+  logic [LANES-1:0]        newer_touch [1:3];
   logic                    overflow;
 
   // Gates of each content and lane ahead of the chain
@@ -265,10 +259,11 @@ module rve_slot
         position_open[l][i] = early_open[content_index[i]][l];
       end
       for (int gap = 0; gap < 3; gap++) begin
-        if (i == 0 || content_index[i] == 2'd0) begin
-          chain_ok[i][gap] = 1'b0;
-        end else begin
-          chain_ok[i][gap] = end_mask[i-1] && gap_ok[content_index[i]][gap];
+        chain_ok[i][gap] = 1'b0;
+        for (int k = 1; k < CONTENTS; k++) begin
+          if (i > 0 && content_index[i] == 2'(k)) begin
+            chain_ok[i][gap] = end_mask[i-1] && gap_ok[k][gap];
+          end
         end
       end
     end
@@ -324,119 +319,234 @@ module rve_slot
     end
   end
 
-  // Interval entries. The ends of the group in the state register go in
-  // lane by lane. Only the registered entries are compared, and against
-  // constants; entries made in this cycle take their flags from the decoded
-  // limits, and every bound is shifted to the next group before the select.
-  logic                    older_valid_next [1:3];
-  logic [ENTRY_BITS-1:0]   older_low_next [1:3];
-  logic [ENTRY_BITS-1:0]   older_high_next [1:3];
-  logic                    newer_valid_next [1:3];
-  logic [ENTRY_BITS-1:0]   newer_low_next [1:3];
-  logic [ENTRY_BITS-1:0]   newer_high_next [1:3];
-  logic [ENTRY_BITS:0]     newer_margin_next [1:3];
+  // Interval entries. An insert takes the ends of the group in the state
+  // register lane by lane, against the older entry (source 0), the newer
+  // entry (source 1) and the entries made by earlier ends of the group
+  // (source 2 + j). Bounds are kept in the frame of the group after the one
+  // in the state register and the entries themselves are rebuilt from the
+  // bounds and selects of the previous insert.
+  logic [10:0]             older_low_now [1:3];
+  logic [10:0]             older_high_now [1:3];
+  logic [10:0]             newer_low_now [1:3];
+  logic [10:0]             newer_high_now [1:3];
+  logic [11:0]             newer_margin_now [1:3];
+  logic [SOURCES-1:0]      older_low_select_next [1:3];
+  logic [SOURCES-1:0]      older_high_select_next [1:3];
+  logic [SOURCES-1:0]      newer_low_select_next [1:3];
+  logic [SOURCES-1:0]      newer_high_select_next [1:3];
+  logic [LANES-1:0]        older_pending_next [1:3];
+  logic [LANES-1:0]        newer_pending_next [1:3];
+  logic [LANES-1:0]        newer_touch_next [1:3];
   logic [LANES-1:0]        table_open_next [1:3];
   logic [3:1]              dropped;
 
-  function automatic logic [ENTRY_BITS-1:0] low_shifted(input logic [ENTRY_BITS-1:0] low);
-    return (low >= ENTRY_BITS'(4)) ? low - ENTRY_BITS'(4) : '0;
+  localparam logic [1:0] OUTCOME_NONE = 2'd0;
+  localparam logic [1:0] OUTCOME_EXTEND = 2'd1;
+  localparam logic [1:0] OUTCOME_DROP = 2'd2;
+  localparam logic [1:0] OUTCOME_MAKE = 2'd3;
+
+  // Outcome of an end in lane j, given the ends taken in the lanes before it
+  function automatic logic [1:0] lane_outcome(
+    input int                            j,
+    input logic [LANES-1:0]              taken,
+    input logic [SOURCES-1:0][LANES-1:0] pending,
+    input logic [SOURCES-1:0][LANES-1:0] touch
+  );
+    logic [SOURCES-1:0] old_high;
+    logic [SOURCES-1:0] new_high;
+    logic new_pending;
+    logic new_touch;
+    logic old_pending;
+    old_high = SOURCES'(1);
+    new_high = SOURCES'(2);
+    for (int i = 0; i < LANES; i++) begin
+      new_pending = 1'b0;
+      new_touch = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        new_pending = new_pending || (new_high[source] && pending[source][i]);
+        new_touch = new_touch || (new_high[source] && touch[source][i]);
+      end
+      if (i < j && taken[i]) begin
+        if (!(new_pending && new_touch)) begin
+          old_high = new_high;
+        end
+        new_high = SOURCES'(1) << (2 + i);
+      end
+    end
+    new_pending = 1'b0;
+    new_touch = 1'b0;
+    old_pending = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      new_pending = new_pending || (new_high[source] && pending[source][j]);
+      new_touch = new_touch || (new_high[source] && touch[source][j]);
+      old_pending = old_pending || (old_high[source] && pending[source][j]);
+    end
+    if (new_pending && new_touch) begin
+      return OUTCOME_EXTEND;
+    end else if (new_pending && old_pending) begin
+      return OUTCOME_DROP;
+    end else begin
+      return OUTCOME_MAKE;
+    end
+  endfunction
+
+  function automatic logic [10:0] low_step(input logic [10:0] low);
+    return (low >= 11'd4) ? low - 11'd4 : '0;
   endfunction
 
   always_comb begin
     for (int k = 1; k < CONTENTS; k++) begin
-      entry_t old_entry;
-      entry_t new_entry;
-      entry_t made [LANES];
-      logic [LANES-1:0] touch;
-      logic [LANES-1:0] made_touch [LANES];
-      logic [LANES-1:0] ends;
-      logic [ENTRY_BITS-1:0] low_value [SOURCES];
-      logic [ENTRY_BITS-1:0] high_value [SOURCES];
-      logic [ENTRY_BITS:0] margin_value [SOURCES];
+      logic [10:0]         low_source [SOURCES];
+      logic [10:0]         high_source [SOURCES];
+      logic [11:0]         margin_source [SOURCES];
+      logic [LANES-1:0]    pending_now [SOURCES];
+      logic [LANES-1:0]    touch_now [SOURCES];
+      logic [LANES-1:0]    low_ok [SOURCES];
+      logic [LANES-1:0]    high_ok [SOURCES];
+      logic [LANES-1:0]    pending_next [SOURCES];
+      logic [LANES-1:0]    touch_next [SOURCES];
+      logic [SOURCES-1:0]  old_low_source;
+      logic [SOURCES-1:0]  old_high_source;
+      logic [SOURCES-1:0]  new_low_source;
+      logic [SOURCES-1:0]  new_high_source;
+      logic [LANES-1:0]    ends;
+      logic [LANES-1:0]    accepted;
+      logic [1:0]          lane_result [LANES];
+      logic [SOURCES-1:0][LANES-1:0] pending_table;
+      logic [SOURCES-1:0][LANES-1:0] touch_table;
 
-      // Registered entries
-      old_entry.valid = older_valid[k];
-      new_entry.valid = newer_valid[k];
+      // Entries after the previous insert, moved on by one group
+      low_source[0] = low_step(older_low[k]);
+      high_source[0] = older_high[k] - 11'd4;
+      margin_source[0] = '0;
+      low_source[1] = low_step(newer_low[k]);
+      high_source[1] = newer_high[k] - 11'd4;
+      margin_source[1] = newer_margin[k] - 12'd4;
       for (int j = 0; j < LANES; j++) begin
-        old_entry.pending[j] = older_valid[k] && (older_high[k] >= ENTRY_BITS'(j + 1));
-        old_entry.low_ok[j] = older_low[k] <= ENTRY_BITS'(8 + j);
-        old_entry.high_ok[j] = older_high[k] >= ENTRY_BITS'(8 + j);
-        new_entry.pending[j] = newer_valid[k] && (newer_high[k] >= ENTRY_BITS'(j + 1));
-        touch[j] = !newer_margin[k][ENTRY_BITS] && (newer_margin[k][ENTRY_BITS-1:0] >= ENTRY_BITS'(j));
-        new_entry.low_ok[j] = newer_low[k] <= ENTRY_BITS'(8 + j);
-        new_entry.high_ok[j] = newer_high[k] >= ENTRY_BITS'(8 + j);
+        logic [11:0] low_sum;
+        low_sum = low_base[k] + 12'(j);
+        low_source[2 + j] = low_sum[11] ? '0 : low_sum[10:0];
+        high_source[2 + j] = 11'(high_base[k] + 12'(j));
+        margin_source[2 + j] = span_base[k] + 12'(j);
       end
-      old_entry.keep = older_high[k] >= ENTRY_BITS'(5);
-      new_entry.keep = newer_high[k] >= ENTRY_BITS'(5);
-      old_entry.low_source = SOURCES'(1);
-      old_entry.high_source = SOURCES'(1);
-      new_entry.low_source = SOURCES'(2);
-      new_entry.high_source = SOURCES'(2);
-
-      // Entries made by an end in lane j
-      for (int j = 0; j < LANES; j++) begin
-        made[j].valid = 1'b1;
-        for (int n = 0; n < LANES; n++) begin
-          made[j].pending[n] = (n > j) ? gap_max_ge[k][n > j ? n - j : 1] : 1'b0;
-          made_touch[j][n] = (n > j) ? span_ge[k][n > j ? n - j - 1 : 0] : 1'b0;
-          made[j].low_ok[n] = gap_min_le[k][7 + n - j];
-          made[j].high_ok[n] = gap_max_ge[k][7 + n - j];
-        end
-        made[j].keep = gap_max_ge[k][4 - j];
-        made[j].low_source = SOURCES'(1) << (2 + j);
-        made[j].high_source = SOURCES'(1) << (2 + j);
-      end
-
-      // Lanes in order: extend the newer entry, drop, or shift in a new one
-      ends = content_end[k-1] & {LANES{last_content >= 2'(k)}};
-      dropped[k] = 1'b0;
-      for (int j = 0; j < LANES; j++) begin
-        logic extend;
-        logic drop;
-        extend = ends[j] && new_entry.pending[j] && touch[j];
-        drop = ends[j] && new_entry.pending[j] && !touch[j] && old_entry.pending[j];
-        dropped[k] = dropped[k] || drop;
-        if (extend) begin
-          new_entry.pending = made[j].pending;
-          touch = made_touch[j];
-          new_entry.high_ok = made[j].high_ok;
-          new_entry.keep = made[j].keep;
-          new_entry.high_source = made[j].high_source;
-        end else if (ends[j] && !drop) begin
-          old_entry = new_entry;
-          new_entry = made[j];
-          touch = made_touch[j];
-        end
-      end
-      table_open_next[k] = ({LANES{old_entry.valid}} & old_entry.low_ok & old_entry.high_ok)
-                         | ({LANES{new_entry.valid}} & new_entry.low_ok & new_entry.high_ok);
-
-      // Bounds in the frame of the next group
-      low_value[0] = low_shifted(older_low[k]);
-      high_value[0] = older_high[k] - ENTRY_BITS'(4);
-      margin_value[0] = '0;
-      low_value[1] = low_shifted(newer_low[k]);
-      high_value[1] = newer_high[k] - ENTRY_BITS'(4);
-      margin_value[1] = newer_margin[k] - (ENTRY_BITS+1)'(4);
-      for (int j = 0; j < LANES; j++) begin
-        low_value[2 + j] = low_shifted(ENTRY_BITS'(gap_min[k]) + ENTRY_BITS'(j + 1));
-        high_value[2 + j] = ENTRY_BITS'(gap_max[k]) + ENTRY_BITS'(j + 1) - ENTRY_BITS'(4);
-        margin_value[2 + j] = span_less_three[k] + (ENTRY_BITS+1)'(j);
-      end
-      older_low_next[k] = '0;
-      older_high_next[k] = '0;
-      newer_low_next[k] = '0;
-      newer_high_next[k] = '0;
-      newer_margin_next[k] = '0;
+      older_low_now[k] = '0;
+      older_high_now[k] = '0;
+      newer_low_now[k] = '0;
+      newer_high_now[k] = '0;
+      newer_margin_now[k] = '0;
       for (int source = 0; source < SOURCES; source++) begin
-        older_low_next[k] = older_low_next[k] | ({ENTRY_BITS{old_entry.low_source[source]}} & low_value[source]);
-        older_high_next[k] = older_high_next[k] | ({ENTRY_BITS{old_entry.high_source[source]}} & high_value[source]);
-        newer_low_next[k] = newer_low_next[k] | ({ENTRY_BITS{new_entry.low_source[source]}} & low_value[source]);
-        newer_high_next[k] = newer_high_next[k] | ({ENTRY_BITS{new_entry.high_source[source]}} & high_value[source]);
-        newer_margin_next[k] = newer_margin_next[k] | ({(ENTRY_BITS+1){new_entry.high_source[source]}} & margin_value[source]);
+        older_low_now[k] = older_low_now[k] | ({11{older_low_select[k][source]}} & low_source[source]);
+        older_high_now[k] = older_high_now[k] | ({11{older_high_select[k][source]}} & high_source[source]);
+        newer_low_now[k] = newer_low_now[k] | ({11{newer_low_select[k][source]}} & low_source[source]);
+        newer_high_now[k] = newer_high_now[k] | ({11{newer_high_select[k][source]}} & high_source[source]);
+        newer_margin_now[k] = newer_margin_now[k] | ({12{newer_high_select[k][source]}} & margin_source[source]);
       end
-      older_valid_next[k] = old_entry.valid && old_entry.keep;
-      newer_valid_next[k] = new_entry.valid && new_entry.keep;
+
+      // Flags of the two entries, taken from each source before the select
+      // so that the bound arithmetic stays off the path. An entry is live
+      // while it is pending at lane 0, and its bounds mean nothing otherwise.
+      for (int n = 0; n < LANES; n++) begin
+        logic [SOURCES-1:0] source_low_ok;
+        logic [SOURCES-1:0] source_high_ok;
+        logic [SOURCES-1:0] source_pending;
+        logic [SOURCES-1:0] source_touch;
+        source_low_ok[0] = older_low[k] <= 11'(12 + n);
+        source_high_ok[0] = older_high[k] >= 11'(12 + n);
+        source_pending[0] = older_high[k] >= 11'(9 + n);
+        source_touch[0] = 1'b0;
+        source_low_ok[1] = newer_low[k] <= 11'(12 + n);
+        source_high_ok[1] = newer_high[k] >= 11'(12 + n);
+        source_pending[1] = newer_high[k] >= 11'(9 + n);
+        source_touch[1] = !newer_margin[k][11] && (newer_margin[k][10:0] >= 11'(8 + n));
+        for (int j = 0; j < LANES; j++) begin
+          source_low_ok[2 + j] = gap_min_le[k][11 + n - j];
+          source_high_ok[2 + j] = gap_max_ge[k][11 + n - j];
+          source_pending[2 + j] = gap_max_ge[k][8 + n - j];
+          source_touch[2 + j] = span_ge[k][7 + n - j];
+        end
+        low_ok[0][n] = |(older_low_select[k] & source_low_ok);
+        high_ok[0][n] = older_pending[k][0] && |(older_high_select[k] & source_high_ok);
+        pending_next[0][n] = older_pending[k][0] && |(older_high_select[k] & source_pending);
+        low_ok[1][n] = |(newer_low_select[k] & source_low_ok);
+        high_ok[1][n] = newer_pending[k][0] && |(newer_high_select[k] & source_high_ok);
+        pending_next[1][n] = newer_pending[k][0] && |(newer_high_select[k] & source_pending);
+        touch_next[1][n] = |(newer_high_select[k] & source_touch);
+      end
+      pending_now[0] = older_pending[k];
+      touch_now[0] = '0;
+      touch_next[0] = '0;
+      pending_now[1] = newer_pending[k];
+      touch_now[1] = newer_touch[k];
+
+      // Flags of an entry made by an end in lane j, from the decoded limits
+      for (int j = 0; j < LANES; j++) begin
+        for (int n = 0; n < LANES; n++) begin
+          pending_now[2 + j][n] = (n > j) ? gap_max_ge[k][(n > j) ? n - j : 1] : 1'b0;
+          touch_now[2 + j][n] = (n > j) ? span_ge[k][(n > j) ? n - j - 1 : 0] : 1'b0;
+          low_ok[2 + j][n] = gap_min_le[k][7 + n - j];
+          high_ok[2 + j][n] = gap_max_ge[k][7 + n - j];
+          pending_next[2 + j][n] = gap_max_ge[k][4 + n - j];
+          touch_next[2 + j][n] = span_ge[k][3 + n - j];
+        end
+      end
+
+      // Lane decisions: extend the newer entry, drop the end, or make a new
+      // entry and move the newer one down. The outcome of lane j is found for
+      // every choice of which earlier ends were taken, so that the taken ends
+      // only steer muxes instead of rippling through the entry flags.
+      ends = content_end[k-1];
+      for (int source = 0; source < SOURCES; source++) begin
+        pending_table[source] = pending_now[source];
+        touch_table[source] = touch_now[source];
+      end
+      accepted = '0;
+      for (int j = 0; j < LANES; j++) begin
+        logic [1:0] outcome [1 << LANES];
+        for (int taken = 0; taken < (1 << j); taken++) begin
+          outcome[taken] = lane_outcome(j, ends & LANES'(taken), pending_table, touch_table);
+        end
+        lane_result[j] = ends[j] ? outcome[ends & accepted & LANES'((1 << j) - 1)] : OUTCOME_NONE;
+        accepted[j] = (lane_result[j] == OUTCOME_EXTEND) || (lane_result[j] == OUTCOME_MAKE);
+      end
+
+      // Entry sources from the outcomes
+      old_low_source = SOURCES'(1);
+      old_high_source = SOURCES'(1);
+      new_low_source = SOURCES'(2);
+      new_high_source = SOURCES'(2);
+      for (int j = 0; j < LANES; j++) begin
+        if (lane_result[j] == OUTCOME_EXTEND) begin
+          new_high_source = SOURCES'(1) << (2 + j);
+        end else if (lane_result[j] == OUTCOME_MAKE) begin
+          old_low_source = new_low_source;
+          old_high_source = new_high_source;
+          new_low_source = SOURCES'(1) << (2 + j);
+          new_high_source = SOURCES'(1) << (2 + j);
+        end
+      end
+      dropped[k] = (last_content >= 2'(k)) && ((ends & ~accepted) != '0);
+      older_low_select_next[k] = old_low_source;
+      older_high_select_next[k] = old_high_source;
+      newer_low_select_next[k] = new_low_source;
+      newer_high_select_next[k] = new_high_source;
+
+      // Flags for the next insert
+      older_pending_next[k] = '0;
+      newer_pending_next[k] = '0;
+      newer_touch_next[k] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        older_pending_next[k] = older_pending_next[k] | ({LANES{old_high_source[source]}} & pending_next[source]);
+        newer_pending_next[k] = newer_pending_next[k] | ({LANES{new_high_source[source]}} & pending_next[source]);
+        newer_touch_next[k] = newer_touch_next[k] | ({LANES{new_high_source[source]}} & touch_next[source]);
+      end
+
+      // The entries hold the union of the accepted intervals, and an entry
+      // is only given up once it is no longer pending, so the gates of the
+      // next group need no select.
+      table_open_next[k] = (low_ok[0] & high_ok[0]) | (low_ok[1] & high_ok[1]);
+      for (int j = 0; j < LANES; j++) begin
+        table_open_next[k] = table_open_next[k] | ({LANES{accepted[j]}} & low_ok[2 + j] & high_ok[2 + j]);
+      end
     end
   end
 
@@ -460,8 +570,12 @@ module rve_slot
       end
       for (int k = 1; k < CONTENTS; k++) begin
         table_open[k] <= '0;
-        older_valid[k] <= 1'b0;
-        newer_valid[k] <= 1'b0;
+        older_pending[k] <= '0;
+        newer_pending[k] <= '0;
+        older_low_select[k] <= SOURCES'(1);
+        older_high_select[k] <= SOURCES'(1);
+        newer_low_select[k] <= SOURCES'(2);
+        newer_high_select[k] <= SOURCES'(2);
       end
       overflow <= 1'b0;
     end else if (compare_valid) begin
@@ -471,13 +585,18 @@ module rve_slot
       state_group <= compare_group;
       for (int k = 1; k < CONTENTS; k++) begin
         table_open[k] <= table_open_next[k];
-        older_valid[k] <= older_valid_next[k];
-        older_low[k] <= older_low_next[k];
-        older_high[k] <= older_high_next[k];
-        newer_valid[k] <= newer_valid_next[k];
-        newer_low[k] <= newer_low_next[k];
-        newer_high[k] <= newer_high_next[k];
-        newer_margin[k] <= newer_margin_next[k];
+        older_low[k] <= older_low_now[k];
+        older_high[k] <= older_high_now[k];
+        newer_low[k] <= newer_low_now[k];
+        newer_high[k] <= newer_high_now[k];
+        newer_margin[k] <= newer_margin_now[k];
+        older_low_select[k] <= older_low_select_next[k];
+        older_high_select[k] <= older_high_select_next[k];
+        newer_low_select[k] <= newer_low_select_next[k];
+        newer_high_select[k] <= newer_high_select_next[k];
+        older_pending[k] <= older_pending_next[k];
+        newer_pending[k] <= newer_pending_next[k];
+        newer_touch[k] <= newer_touch_next[k];
       end
       overflow <= overflow || (|dropped);
     end
