@@ -1,7 +1,7 @@
 package rve_pkg;
 
   // Sizing
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 3;
   localparam int ENGINES = 4;
   localparam int POSITIONS = 32;
   localparam int CONTENTS = 4;
