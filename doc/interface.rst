@@ -277,9 +277,11 @@ candidate with a length above zero gets exactly one verdict, and a stale
 candidate gets one whatever its length.
 
 Verdicts from one engine leave in pass order. Within a pass they leave in the
-order of the group (four aligned bytes) that holds each window's last byte,
-and candidates whose windows end in the same group leave in the order in which
-they were transferred. Between engines, and between the engines and the
+order of their window ends (the clipped end offset), and candidates whose
+windows end at the same offset leave in the order in which they were
+transferred. A verdict is formed once the group (four aligned bytes) that
+holds its window's last byte has passed the state update, so verdicts whose
+windows end in one group leave on consecutive cycles. Between engines, and between the engines and the
 dispatcher's own verdicts (STALE and the NO_MATCH of a window past the end),
 the order is free. The collector serves its five sources in rotation and skips
 idle ones. Any order not stated here is free.
@@ -579,8 +581,8 @@ Where requests meet
      - AHB transfers are served one at a time in order, so a readback after
        the commit's response returns the committed rule.
    * - verdicts of one pass
-     - They leave in the order of the group holding each window's last byte,
-       ties in transfer order.
+     - They leave in the order of their window ends, ties in transfer
+       order.
    * - verdicts of different engines, and the dispatcher's own verdicts
      - The order is free.
    * - a counter read while it counts
@@ -620,8 +622,9 @@ Core reset alone
   bridge sees the core reset through a two-flip-flop synchronizer, so an
   access within 3 ``hclk`` cycles of the core reset's start or end may get
   either response.
-* After the reset, the ready outputs can rise at edge 5 after ``rst_n`` rises,
-  so the first transfer can happen at edge 6. Beats are dropped until a SOP
+* After the reset, the ready outputs can rise at edge 4 after ``rst_n`` rises,
+  so the first transfer can happen at edge 5, the first edge at which the
+  domain works normally. Beats are dropped until a SOP
   beat, and candidates of packets whose SOP came before the reset get STALE
   verdicts.
 
