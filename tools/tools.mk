@@ -1,0 +1,8 @@
+# Tool commands of the flow. Synthesis is gatesyn, layout laypnr, simulation
+# Poppy and equivalence eqcheck; nothing outside tools/ names them.
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+# --no-guess stops a layout step at a constraint that matches nothing or at
+# anything the tool would otherwise drop or guess.
+LAYOUT = LAYOUT_HOOK=tools/layout_hook.tcl laypnr --no-guess -exit
+EQUIVALENCE_RUN = tools/equivalence.sh
