@@ -1,0 +1,183 @@
+# Holds a placed level to the floorplan and scan targets.
+# A file named by CHECK_EDIT is sourced first; tests use it to spoil the layout.
+
+source flow/common.tcl
+source flow/settings.tcl
+read_db $build/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc micron {value} { expr {$value / double($::dbu)} }
+source flow/scan.tcl
+
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+
+set failures 0
+proc check {ok text} {
+  if {$ok} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failures
+  }
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+  if {[$master getType] ni {CORE_SPACER}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Macro orientation and keep-outs
+foreach macro $macros {
+  check [expr {[$macro getOrient] in {R0 MX MY R180}}] "[$macro getName] is placed [$macro getOrient]"
+}
+set halo [expr {$level eq "rve_engine" ? $engine_macro_halo : $top_macro_halo}]
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set margin [expr {round($halo * $dbu) - 1}]
+  set left [expr {[$box xMin] - $margin}]
+  set right [expr {[$box xMax] + $margin}]
+  set bottom [expr {[$box yMin] - $margin}]
+  set top [expr {[$box yMax] + $margin}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+      incr intruders
+    }
+  }
+}
+check [expr {$intruders == 0}] "no cell within the $halo um keep-out of a macro ($intruders found)"
+
+# Pin sides
+proc edge_of {term} {
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  set die [$::block getDieArea]
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  return inside
+}
+set misplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {POWER GROUND}} continue
+  set name [$term getName]
+  set wanted bottom
+  if {$level eq "rve_top" && [string match pf_* $name]} { set wanted left }
+  if {$level eq "rve_top" && [string match vd_* $name]} { set wanted right }
+  if {[edge_of $term] ne $wanted} { lappend misplaced $name }
+}
+check [expr {![llength $misplaced]}] "every signal pin on its edge ([llength $misplaced] off: [lrange $misplaced 0 4])"
+
+# Routing and supply layers
+set top_signal [expr {$level eq "rve_engine" ? "M6" : "M7"}]
+set supply_layer [expr {$level eq "rve_engine" ? "M7" : "M9"}]
+check [expr {[[[ord::get_db] getTech] findRoutingLayer [$block getMaxRoutingLayer]] ne "NULL"
+  && [[[[ord::get_db] getTech] findRoutingLayer [$block getMaxRoutingLayer]] getName] eq $top_signal}] \
+  "signals route up to $top_signal"
+set high_pins {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set supply [expr {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {POWER GROUND}}]
+      if {$supply && $layer ne $supply_layer} { lappend high_pins [$term getName]/$layer }
+      if {!$supply && [[$box getTechLayer] getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_signal] getRoutingLevel]} {
+        lappend high_pins [$term getName]/$layer
+      }
+    }
+  }
+}
+check [expr {![llength $high_pins]}] "supply pins on $supply_layer, signal pins up to $top_signal ([lrange [lsort -unique $high_pins] 0 4])"
+if {$level eq "rve_top"} {
+  set power_only 1
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach wire [$net getSWires] { set power_only 0 }
+  }
+  check $power_only "M8 and M9 carry only the grid"
+}
+
+# Level floorplan
+if {$level eq "rve_engine"} {
+  set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  check [expr {abs($utilization - 100.0 * $engine_utilization) <= 3.0}] \
+    [format "utilization %.1f%% against %.0f%%" $utilization [expr {100.0 * $engine_utilization}]]
+  set rams [lsort [lmap macro $macros { list [[$macro getBBox] xMin] [$macro getOrient] }]]
+  check [expr {[lmap ram $rams { lindex $ram 1 }] eq {MY R0 MY R0}}] "rule macros in facing pairs from the west edge"
+} else {
+  proc engine_box {name} { return [[$::block findInst $name] getBBox] }
+  foreach name {u_engine0 u_engine1 u_engine2 u_engine3} orientation {R0 MY MX R180} {
+    check [expr {[[$block findInst $name] getOrient] eq $orientation}] "$name placed $orientation"
+  }
+  foreach {west east} {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set channel [micron [expr {[[engine_box $east] xMin] - [[engine_box $west] xMax]}]]
+    check [expr {$channel > 0 && $channel <= 12.0}] [format "channel between %s and %s is %.1f um" $west $east $channel]
+  }
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  check [expr {abs($ratio - 1.5) < 0.01}] [format "die is %.3f:1" $ratio]
+}
+
+# Scan chains
+# Each chain is traced back from its scan output, through any buffers that
+# repair put in, to a scan input.
+set chains 0
+set mixed 0
+set bad_ends 0
+foreach term [$block getBTerms] {
+  if {![string match scan_out* [$term getName]] || [$term getNet] eq "NULL"} continue
+  set net [$term getNet]
+  set domains {}
+  set last ""
+  set complete 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set complete [expr {$last ne "" && [llength [$net getBTerms]] > 0}]
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$master findMTerm SI] ne "NULL"} {
+      if {$last eq ""} { set last $inst }
+      lappend domains [clock_root $inst]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      break
+    }
+    if {$net eq "NULL"} break
+  }
+  # Chains of a hardened partition pass straight through this level.
+  if {$last eq "" && [[$driver getInst] getMaster] ne "NULL" && [[[$driver getInst] getMaster] isBlock]} continue
+  if {!$complete} {
+    puts "scan chain to [$term getName] does not reach a scan input"
+    continue
+  }
+  incr chains
+  if {[llength [lsort -unique $domains]] > 1} { incr mixed }
+  if {[string match *stage1* [$last getName]]} { incr bad_ends }
+}
+set wanted [expr {$level eq "rve_engine" ? $engine_chains : $top_core_chains + $top_fabric_chains}]
+check [expr {$chains == $wanted}] "$chains scan chains stitched, $wanted wanted"
+check [expr {$mixed == 0}] "no chain mixes clock domains ($mixed do)"
+check [expr {$bad_ends == 0}] "no chain ends on a synchronizer's first stage ($bad_ends do)"
+
+if {$failures} {
+  error "$failures floorplan checks failed"
+}

@@ -1,0 +1,83 @@
+# Top level: engines in mirrored pairs north and south of the spine, the
+# payload banks in two groups either side of the centre line, the queue by
+# the ingress at the west end.
+
+set macro_halo $top_macro_halo
+
+# Die from the engine outline, 3:2
+set engines [masters_matching rve_engine]
+set engine_master [[lindex $engines 0] getMaster]
+set engine_width [micron [$engine_master getWidth]]
+set engine_height [micron [$engine_master getHeight]]
+set die_width [expr {2 * $engine_width + 2 * $top_edge_margin + $top_pair_gap}]
+set die_height [expr {$die_width * 2.0 / 3.0}]
+set die_width [expr {round($die_width / $site_width) * $site_width}]
+set die_height [expr {round($die_height / $row_height) * $row_height}]
+set spine_bottom [expr {$top_edge_margin + $engine_height}]
+set spine_top [expr {$die_height - $top_edge_margin - $engine_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+puts "top die: $die_width x $die_height um, spine [expr {$spine_top - $spine_bottom}] um tall"
+
+# Standard cells live in the spine only; the grid still covers the die.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[micron [$box yMin]] < $spine_bottom + $macro_halo || [micron [$box yMax]] > $spine_top - $macro_halo} {
+    odb::dbRow_destroy $row
+  }
+}
+
+proc place_fixed {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Engines: u_engine0 NW R0, u_engine1 NE MY, u_engine2 SW MX, u_engine3 SE R180
+set west $top_edge_margin
+set east [expr {$top_edge_margin + $engine_width + $top_pair_gap}]
+set north $spine_top
+set south $top_edge_margin
+foreach engine $engines x [list $west $east $west $east] y [list $north $north $south $south] \
+    orientation {R0 MY MX R180} {
+  place_fixed $engine $x $y $orientation
+}
+
+# Payload banks
+# Four a side of the centre line, each pair facing across its pin channel;
+# the gap between the groups lines up with the engine channels.
+set banks [masters_matching fakeram*]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {ceil([micron [$bank_master getWidth]] / $site_width) * $site_width}]
+set bank_height [micron [$bank_master getHeight]]
+set group_width [expr {4 * $bank_width + 2 * $top_bank_channel}]
+set centre [expr {$die_width / 2.0}]
+set bank_y [expr {round((($spine_bottom + $spine_top - $bank_height) / 2.0) / $row_height) * $row_height}]
+set x [expr {round(($centre - $top_bank_group_gap / 2.0 - $group_width) / $site_width) * $site_width}]
+foreach bank $banks orientation {MY R0 MY R0 MY R0 MY R0} index {0 1 2 3 4 5 6 7} {
+  if {$index == 4} { set x [expr {round(($centre + $top_bank_group_gap / 2.0) / $site_width) * $site_width}] }
+  place_fixed $bank $x $bank_y $orientation
+  set x [expr {$x + $bank_width + ($orientation eq "MY" ? $top_bank_channel : 0.0)}]
+}
+
+# Candidate queue by the ingress, pins towards the west pins
+set queue [lindex [masters_matching fakeregfile*] 0]
+set queue_height [micron [[$queue getMaster] getHeight]]
+set queue_y [expr {round((($spine_bottom + $spine_top - $queue_height) / 2.0) / $row_height) * $row_height}]
+place_fixed $queue 20.0 $queue_y R0
+
+# Pins: ingress west and verdicts east along the spine, the rest south at the channel
+set_io_pin_constraint -pin_names [get_ports pf_*] -region left:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [get_ports vd_*] -region right:$spine_bottom-$spine_top
+set south_ports {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[string match pf_* $name] || [string match vd_* $name]} continue
+  if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+  lappend south_ports $name
+}
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[expr {$centre - 30.0}]-[expr {$centre + 30.0}]
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks

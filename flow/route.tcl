@@ -1,0 +1,61 @@
+# Routing stage: global route, repair on its wires, detailed route
+
+source flow/common.tcl
+source flow/settings.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_level_sdc
+set block [ord::get_db_block]
+
+if {$level eq "rve_engine"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+set_dont_use {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7* *ICGx*DC*}
+set_wire_rc -clock -layer M5
+
+proc report_stage {name} {
+  report_worst_slack -max -digits 1 > $::build/$name.slack.rpt
+  report_tns -digits 1 >> $::build/$name.slack.rpt
+  report_worst_slack -min -digits 1 >> $::build/$name.slack.rpt
+  report_tns -min -digits 1 >> $::build/$name.slack.rpt
+  report_design_area >> $::build/$name.slack.rpt
+  report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $::build/$name.paths.rpt
+  report_checks -path_delay min -group_path_count 5 -format full -digits 1 >> $::build/$name.paths.rpt
+}
+
+# Global route
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# Repair on global routes
+# Hold is repaired at SS with a margin, because this session has no FF
+# libraries and FF hold into the SRAMs comes out about 25 ps tighter.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 30
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage grt
+
+# Detailed routing starts only near timing closure, since its repairs
+# recover little and each reroute costs many minutes.
+if {[sta::worst_slack -max] < -30.0} {
+  error "route: setup misses by [format %.1f [sta::worst_slack -max]] ps on global routes"
+}
+
+# ASAP7 has no antenna rules, so this finds nothing, but it runs in case a
+# later LEF brings some.
+check_antennas
+
+# Detailed route
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+check_wiring
+
+save_stage route
