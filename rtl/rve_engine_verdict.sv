@@ -71,15 +71,42 @@ module rve_engine_verdict
   logic [4:0]              head_age;
   logic                    head_contended;
 
-  assign head_ready = entry_valid[head] || arriving[head];
+  // Head entry, selected over the QUEUE positions only
+  logic                    head_entry_valid;
+  logic                    head_arriving;
+  logic [31:0]             head_entry_word;
+  logic [31:0]             head_arriving_word;
+  logic [4:0]              head_entry_age;
+  logic                    head_entry_contended;
+
+  always_comb begin
+    head_entry_valid = 1'b0;
+    head_arriving = 1'b0;
+    head_entry_word = '0;
+    head_arriving_word = '0;
+    head_entry_age = '0;
+    head_entry_contended = 1'b0;
+    for (int p = 0; p < QUEUE; p++) begin
+      if (head == QUEUE_BITS'(p)) begin
+        head_entry_valid = entry_valid[p];
+        head_arriving = arriving[p];
+        head_entry_word = entry_word[p];
+        head_arriving_word = arriving_word[p];
+        head_entry_age = entry_age[p];
+        head_entry_contended = entry_contended[p];
+      end
+    end
+  end
+
+  assign head_ready = head_entry_valid || head_arriving;
   assign take_if_ready = head_ready;
   assign take_if_held = !vrd_valid && head_ready;
   assign take = vrd_ready ? take_if_ready : take_if_held;
   assign stall = vrd_valid && !vrd_ready;
   assign head_next = (head == QUEUE_BITS'(QUEUE - 1)) ? '0 : head + QUEUE_BITS'(1);
-  assign head_word = entry_valid[head] ? entry_word[head] : arriving_word[head];
-  assign head_age = entry_valid[head] ? age_step(entry_age[head]) : AGE_AT_QUEUE;
-  assign head_contended = entry_valid[head] && entry_contended[head];
+  assign head_word = head_entry_valid ? head_entry_word : head_arriving_word;
+  assign head_age = head_entry_valid ? age_step(head_entry_age) : AGE_AT_QUEUE;
+  assign head_contended = head_entry_valid && head_entry_contended;
 
   always_ff @(posedge clk) begin
     if (reset) begin
