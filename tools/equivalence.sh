@@ -1,7 +1,6 @@
 #!/bin/bash
 # Proves a layout netlist equal to the RTL with eqcheck.
 # Usage: tools/equivalence.sh TOP NETLIST STAGES_DIR WORK_DIR RTL_FILES...
-# The scan ports are taken off both sides and scan_en is held at 0.
 set -euo pipefail
 
 top=$1 netlist=$2 stages=$3 work=$4
@@ -20,15 +19,17 @@ libs+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeregfile_64x64.lib")
 # eqcheck refuses paths through links and inputs in its working folder.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in"
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
+# Reference
 lib_words=()
 for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
-gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out -o "$work/in/ref.v" -I rtl "$@"
+gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
+  --findings "$work/findings.txt" -o "$work/in/ref.v" -I rtl "$@"
 
-# The netlist keeps scan_out as an inner wire.
+# Netlist copy with scan_out as an inner wire
 python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -40,6 +41,7 @@ body = re.sub(r"\bscan_out\s*,\s*", "", body, count=1) if re.search(r"\(\s*[^;]*
 body = re.sub(r"\boutput\s+(\[[^\]]+\]\s*)?scan_out\s*;", r"wire \1scan_out;", body)
 open(sys.argv[2], "w").write(text[:start] + body + text[end:])
 PY
+
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
@@ -53,15 +55,15 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0, test_mode: 0}
+constants: {scan_en: 0}
 reset: {rst_n: 0}
 reset_cycles: 4
 hints: ['in/stages']
-budget_wall_s: 900
+threads: 8
+budget_wall_s: 600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
 cd "$work"
-echo "threads: 4" >> job.yaml
 eqcheck --config job.yaml
