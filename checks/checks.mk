@@ -1,0 +1,198 @@
+# Checks of our own beside sign-off
+
+# CHECK_STAGE=final reads the sign-off runs of both routed levels, and flow
+# the flow's own routed netlists with its one extraction for every corner.
+# place or synth reads those netlists without parasitics, for development.
+CHECK_STAGE ?= final
+ENGINE_OUT ?= build/signoff/rve_engine
+TOP_OUT ?= build/signoff/rve_top
+SIMULATE ?= tools/simulate.sh
+CHECKS = build/checks/$(CHECK_STAGE)
+CHECK_THREADS ?= 4
+
+ifeq ($(CHECK_STAGE),final)
+ENGINE_NETLIST = $(ENGINE_OUT)/layout/final.v
+TOP_NETLIST = $(TOP_OUT)/layout/final.v
+spef = $(if $(filter engine,$(1)),$(ENGINE_OUT),$(TOP_OUT))/parasitics/$(2).spef
+else ifeq ($(CHECK_STAGE),flow)
+ENGINE_NETLIST = $(ENGINE)/final.v
+TOP_NETLIST = $(TOP)/final.v
+spef = $(if $(filter engine,$(1)),$(ENGINE),$(TOP))/final.spef
+else
+ENGINE_NETLIST = $(ENGINE)/$(CHECK_STAGE).v
+TOP_NETLIST = $(TOP)/$(CHECK_STAGE).v
+endif
+
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
+  check-flat-timing check-flat-timing-bad check-slvt-share check-slvt-share-bad \
+  check-ir check-ir-bad check-clock-balance check-clock-balance-bad
+
+checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance
+checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
+  check-clock-balance-bad
+
+# Inputs of the routed levels come from sign-off and are never built here.
+$(ENGINE_OUT)/% $(TOP_OUT)/%:
+	@echo "$@ is missing: these checks need a sign-off run of the routed level"
+	@exit 1
+
+# Cell models
+# Every cell with a Liberty function becomes a model. The clock gates have a
+# state table that the reader leaves out, so they get models of their own.
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+CELL_MODELS = build/checks/cells.v
+RTL_MODELS = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv
+SIM_MACROS = sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv
+
+$(CELL_MODELS): checks/checks.mk checks/clock_gate_models.py
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBS); write_verilog -noattr $@.part"
+	python3 checks/clock_gate_models.py $(CELL_LIBS) >> $@.part
+	mv $@.part $@
+
+# Taps and other physical cells have no Liberty view but stand in some netlists.
+physical_stubs = grep -ohE '^ *(TAPCELL|FILL|DECAP)[A-Za-z0-9_]*' $(1) | tr -d ' ' | sort -u | sed 's/.*/module &; endmodule/' > $(2)
+
+# Scan shift
+# Chains are traced in each netlist, then shifted in simulation. The top runs
+# with the engines' netlists linked in, so chains 0 to 15 pass through them.
+check-scan: $(CELL_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(CHECKS)
+	python3 checks/scan_chains.py $(ENGINE_NETLIST) --top rve_engine --out $(CHECKS)/engine_chains.txt
+	python3 checks/scan_chains.py $(TOP_NETLIST) --top rve_top --block rve_engine=$(CHECKS)/engine_chains.txt \
+	  --out $(CHECKS)/top_chains.txt
+	$(call physical_stubs,$(ENGINE_NETLIST) $(TOP_NETLIST),$(CHECKS)/physical.v)
+	$(SIMULATE) $(CHECKS)/scan_engine.log scan_shift_tb $(CELL_MODELS) $(CHECKS)/physical.v $(SIM_MACROS) \
+	  $(ENGINE_NETLIST) checks/scan_shift_tb.sv +chains=$(CHECKS)/engine_chains.txt
+	$(SIMULATE) $(CHECKS)/scan_top.log scan_shift_tb -DSCAN_TOP $(CELL_MODELS) $(CHECKS)/physical.v $(SIM_MACROS) \
+	  $(TOP_NETLIST) $(ENGINE_NETLIST) checks/scan_shift_tb.sv +chains=$(CHECKS)/top_chains.txt
+
+check-scan-bad: $(CELL_MODELS) $(ENGINE_NETLIST)
+	mkdir -p $(CHECKS)/bad
+	python3 checks/scan_chains.py $(ENGINE_NETLIST) --top rve_engine --out $(CHECKS)/bad/engine_chains.txt
+	sed -f tests/cases/scan_enable_cut.sed $(ENGINE_NETLIST) > $(CHECKS)/bad/engine.v
+	! cmp -s $(ENGINE_NETLIST) $(CHECKS)/bad/engine.v
+	$(call physical_stubs,$(ENGINE_NETLIST),$(CHECKS)/bad/physical.v)
+	! $(SIMULATE) $(CHECKS)/bad/scan_engine.log scan_shift_tb $(CELL_MODELS) $(CHECKS)/bad/physical.v $(SIM_MACROS) \
+	  $(CHECKS)/bad/engine.v checks/scan_shift_tb.sv +chains=$(CHECKS)/bad/engine_chains.txt
+	grep -q 'SCAN FAIL' $(CHECKS)/bad/scan_engine.log
+	@echo "check-scan-bad: the flop without scan enable was caught"
+
+# Four-state reset
+# The RTL runs at every stage; the netlists of the stage run as well.
+check-reset-x: $(CELL_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(CHECKS)
+	$(SIMULATE) build/checks/reset_x_rtl_top.log reset_x_top_tb -Irtl $(RTL_MODELS) $(TOP_RTL) \
+	  checks/reset_x_top_tb.sv
+	$(SIMULATE) build/checks/reset_x_rtl_engine.log reset_x_engine_tb -Irtl $(RTL_MODELS) $(ENGINE_RTL) \
+	  checks/reset_x_engine_tb.sv
+	$(call physical_stubs,$(ENGINE_NETLIST) $(TOP_NETLIST),$(CHECKS)/physical.v)
+	$(SIMULATE) $(CHECKS)/reset_x_top.log reset_x_top_tb $(CELL_MODELS) $(CHECKS)/physical.v $(SIM_MACROS) \
+	  $(TOP_NETLIST) $(ENGINE_NETLIST) checks/reset_x_top_tb.sv
+	$(SIMULATE) $(CHECKS)/reset_x_engine.log reset_x_engine_tb $(CELL_MODELS) $(CHECKS)/physical.v $(SIM_MACROS) \
+	  $(ENGINE_NETLIST) checks/reset_x_engine_tb.sv
+
+BAD_RTL = build/checks/bad_rtl
+check-reset-x-bad:
+	rm -rf $(BAD_RTL)
+	mkdir -p $(BAD_RTL)
+	cp $(ENGINE_RTL) $(BAD_RTL)/
+	sed -i -f tests/cases/reset_x_count_unreset.sed $(BAD_RTL)/rve_engine_ctrl.sv
+	! cmp -s rtl/rve_engine_ctrl.sv $(BAD_RTL)/rve_engine_ctrl.sv
+	! $(SIMULATE) $(BAD_RTL)/reset_x_engine.log reset_x_engine_tb -I$(BAD_RTL) $(RTL_MODELS) \
+	  $(addprefix $(BAD_RTL)/,$(notdir $(ENGINE_RTL))) checks/reset_x_engine_tb.sv
+	grep -q 'RESET X FAIL' $(BAD_RTL)/reset_x_engine.log
+	@echo "check-reset-x-bad: the unreset descriptor count was caught"
+
+# Flat timing
+# One sta session for each mode and corner, run side by side. Placed
+# netlists have no parasitics and no clock tree, so only a routed run counts.
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_REPORTS = $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).rpt)
+FLAT_SPEF = $(foreach level,engine top,$(foreach corner,SS FF,$(call spef,$(level),$(corner))))
+flat_spef = TOP_SPEF=$(call spef,top,$(1)) ENGINE_SPEF=$(call spef,engine,$(1))
+
+$(CHECKS)/flat/%.rpt: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) checks/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+	  $(call flat_spef,$(word 2,$(subst _, ,$*))) ENGINE_NETLIST=$(ENGINE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  EXTRA_SDC=$(FLAT_EXTRA_SDC) sta -no_init -no_splash -threads 1 -exit checks/flat_timing.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -5 $(@:.rpt=.log); exit 1; }
+
+check-flat-timing: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+	-$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(FLAT_REPORTS)
+	python3 checks/slack_table.py $(FLAT_REPORTS) > $(CHECKS)/flat/summary.txt; status=$$?; \
+	  cat $(CHECKS)/flat/summary.txt; exit $$status
+
+check-flat-timing-bad: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+	-$(MAKE) --no-print-directory CHECKS=$(CHECKS)/bad FLAT_EXTRA_SDC=tests/cases/flat_timing_margin.sdc \
+	  $(CHECKS)/bad/flat/func_SS.rpt
+	! python3 checks/slack_table.py $(CHECKS)/bad/flat/func_SS.rpt
+	grep -q '^setup_slack_ns -' $(CHECKS)/bad/flat/func_SS.rpt
+	@echo "check-flat-timing-bad: the negative slack was caught"
+
+# IR per rail
+# Sign-off's static analysis runs at the workload's power on the typical
+# corner (0.7 V). The figures are scaled to 1.25 times that power here, and
+# the engine's drop is added to the top's drop at the engine's pins.
+IR_SUPPLY = 0.7
+IR_INPUTS = $(foreach level,$(ENGINE_OUT) $(TOP_OUT),$(level)/ir/VDD.voltage.csv $(level)/ir/VSS.voltage.csv)
+
+check-ir: $(IR_INPUTS) $(TOP_OUT)/layout/final.def
+	mkdir -p build/checks/final/ir
+	python3 checks/ir_budget.py --engine-ir $(ENGINE_OUT)/ir --top-ir $(TOP_OUT)/ir --supply $(IR_SUPPLY) \
+	  --top-def $(TOP_OUT)/layout/final.def --engine-lef $(ENGINE)/rve_engine.lef --maps build/checks/final/ir
+
+check-ir-bad:
+	! python3 checks/ir_budget.py --engine-ir tests/cases/ir/engine --top-ir tests/cases/ir/top --supply $(IR_SUPPLY) \
+	  --top-def tests/cases/ir/top.def --engine-lef tests/cases/ir/engine.lef
+	@echo "check-ir-bad: the drop over the budget was caught"
+
+# SLVT share
+# The share script counts nothing in a netlist it cannot read, so a count of
+# zero cells is taken as a failure here.
+check-slvt-share: $(ENGINE_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(CHECKS)
+	python3 flow/slvt_share.py $(ENGINE_NETLIST) 28 > $(CHECKS)/slvt_engine.txt; status=$$?; \
+	  cat $(CHECKS)/slvt_engine.txt; grep -q '^cells [1-9]' $(CHECKS)/slvt_engine.txt && exit $$status
+	python3 flow/slvt_share.py $(TOP_NETLIST) 28 > $(CHECKS)/slvt_top.txt; status=$$?; \
+	  cat $(CHECKS)/slvt_top.txt; grep -q '^cells [1-9]' $(CHECKS)/slvt_top.txt && exit $$status
+
+check-slvt-share-bad:
+	! python3 flow/slvt_share.py tests/cases/slvt_heavy.v 28
+	@echo "check-slvt-share-bad: the netlist over the share was caught"
+
+# Clock balance
+# The top builds its tree to the engine's insertion delay as the engine's
+# timing view states it. Every register and bank clock pin of the top must
+# arrive within 56 ps (5% of the clk period) of the range that the view gives
+# for the engine's registers, at each engine pin and corner.
+CLOCK_WINDOW_PS = 56
+CLOCK_CORNERS = SS FF
+CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/clock/engine_$(corner).tsv $(CHECKS)/clock/top_$(corner).tsv)
+
+$(CHECKS)/clock/%.tsv: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) checks/clock_latency.tcl FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	LEVEL=rve_$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TABLE=$@ \
+	  NETLIST=$(if $(filter engine_%,$*),$(ENGINE_NETLIST),$(TOP_NETLIST)) \
+	  SPEF=$(call spef,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  ENGINE_VIEW=$(ENGINE)/rve_engine_$(word 2,$(subst _, ,$*)).lib \
+	  sta -no_init -no_splash -threads 1 -exit checks/clock_latency.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+check-clock-balance: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+	-$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(CLOCK_TABLES)
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  python3 checks/clock_balance.py --corner $$corner --window $(CLOCK_WINDOW_PS) \
+	    --engine $(CHECKS)/clock/engine_$$corner.tsv --top $(CHECKS)/clock/top_$$corner.tsv \
+	    --view $(ENGINE)/rve_engine_$$corner.lib || status=1; \
+	done; exit $$status
+
+check-clock-balance-bad:
+	! python3 checks/clock_balance.py --corner SS --window $(CLOCK_WINDOW_PS) \
+	  --engine tests/cases/clock_balance/engine.tsv --top tests/cases/clock_balance/top.tsv \
+	  --view tests/cases/clock_balance/view.lib
+	@echo "check-clock-balance-bad: the early top register was caught"
