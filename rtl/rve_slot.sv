@@ -57,8 +57,8 @@ module rve_slot
   logic                    rule_valid;
   logic [1:0]              content_index [POSITIONS];
   logic [6:0]              gap_ok [1:3];
-  logic [14:1]             gap_max_ge [1:3];
-  logic [14:4]             gap_min_le [1:3];
+  logic [13:0]             gap_max_ge [1:3];
+  logic [10:0]             gap_min_le [1:3];
   logic [10:0]             span_ge [1:3];
   logic [11:0]             low_base [1:3];
   logic [11:0]             high_base [1:3];
@@ -459,9 +459,9 @@ module rve_slot
         source_pending[1] = newer_high[k] >= 11'(9 + n);
         source_touch[1] = !newer_margin[k][11] && (newer_margin[k][10:0] >= 11'(8 + n));
         for (int j = 0; j < LANES; j++) begin
-          source_low_ok[2 + j] = gap_min_le[k][11 + n - j];
-          source_high_ok[2 + j] = gap_max_ge[k][11 + n - j];
-          source_pending[2 + j] = gap_max_ge[k][8 + n - j];
+          source_low_ok[2 + j] = gap_min_le[k][7 + n - j];
+          source_high_ok[2 + j] = gap_max_ge[k][10 + n - j];
+          source_pending[2 + j] = gap_max_ge[k][7 + n - j];
           source_touch[2 + j] = span_ge[k][7 + n - j];
         end
         low_ok[0][n] = |(older_low_select[k] & source_low_ok);
@@ -481,11 +481,11 @@ module rve_slot
       // Flags of an entry made by an end in lane j, from the decoded limits
       for (int j = 0; j < LANES; j++) begin
         for (int n = 0; n < LANES; n++) begin
-          pending_now[2 + j][n] = (n > j) ? gap_max_ge[k][(n > j) ? n - j : 1] : 1'b0;
+          pending_now[2 + j][n] = (n > j) ? gap_max_ge[k][(n > j) ? n - j - 1 : 0] : 1'b0;
           touch_now[2 + j][n] = (n > j) ? span_ge[k][(n > j) ? n - j - 1 : 0] : 1'b0;
-          low_ok[2 + j][n] = gap_min_le[k][7 + n - j];
-          high_ok[2 + j][n] = gap_max_ge[k][7 + n - j];
-          pending_next[2 + j][n] = gap_max_ge[k][4 + n - j];
+          low_ok[2 + j][n] = gap_min_le[k][3 + n - j];
+          high_ok[2 + j][n] = gap_max_ge[k][6 + n - j];
+          pending_next[2 + j][n] = gap_max_ge[k][3 + n - j];
           touch_next[2 + j][n] = span_ge[k][3 + n - j];
         end
       end
