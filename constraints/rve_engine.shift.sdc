@@ -14,7 +14,7 @@ source constraints/margins.sdc
 set outside [at_mean_arrival clk]
 
 # Every timed port
-set timed_inputs [get_ports {rst_n dsp_valid dsp_end dsp_handle* dsp_length* dsp_rule* dsp_start* dsp_stop*
+set timed_inputs [get_ports {rst_n dsp_valid dsp_end dsp_handle* dsp_rule* dsp_start* dsp_stop*
   pbr_rsp_* vrd_ready rld_req rld_valid rld_write rld_rule* rld_quarter* rld_wdata* scan_in*}]
 set timed_outputs [all_outputs]
 set_input_delay {*}$outside -max 3000 $timed_inputs

@@ -596,7 +596,7 @@ which is also enough for the collector's merge into the ``vd`` registers.
      - kind
      - outside
      - left inside
-   * - ``dsp_valid``, ``dsp_end``, ``dsp_handle``, ``dsp_length``,
+   * - ``dsp_valid``, ``dsp_end``, ``dsp_handle``,
        ``dsp_rule``, ``dsp_start``, ``dsp_stop``, ``pbr_rsp_valid``,
        ``pbr_rsp_data``, ``rld_req``, ``rld_valid``, ``rld_write``,
        ``rld_rule``, ``rld_quarter``, ``rld_wdata``, ``rst_n``, ``scan_en``

@@ -37,7 +37,6 @@ module rve_dispatch (
   input  logic [3:0]            dsp_ready,
   output logic [3:0]            dsp_end,
   output logic [3:0][7:0]       dsp_handle,
-  output logic [3:0][11:0]      dsp_length,
   output logic [3:0][7:0]       dsp_rule,
   output logic [3:0][10:0]      dsp_start,
   output logic [3:0][11:0]      dsp_stop,
@@ -74,7 +73,6 @@ module rve_dispatch (
   // Pass buffers
   logic [3:0][2:0]             pass_count;
   logic [3:0][7:0]             pass_handle;
-  logic [3:0][11:0]            pass_length;
   logic [3:0][SLOTS-1:0][7:0]  pass_rule;
   logic [3:0][SLOTS-1:0][10:0] pass_start;
   logic [3:0][SLOTS-1:0][11:0] pass_stop;
@@ -168,7 +166,6 @@ module rve_dispatch (
   logic        waiting;
   logic        held;
   logic        complete;
-  logic [11:0] packet_length;
   logic [11:0] stop;
   logic        past_end;
   logic        other_packet;
@@ -178,7 +175,6 @@ module rve_dispatch (
       waiting <= check_waiting;
       held <= check_held;
       complete <= slot_complete[check_slot];
-      packet_length <= check_length;
       stop <= (window_end > {1'b0, check_length}) ? check_length : window_end[11:0];
       past_end <= {1'b0, s2_cand[28:18]} >= check_length;
       other_packet <= (pass_count[s2_ring] != 3'd0) & (pass_handle[s2_ring] != check_handle);
@@ -313,15 +309,12 @@ module rve_dispatch (
     );
 
     logic [7:0]  handle;
-    logic [11:0] length;
 
     always_ff @(posedge pass_clock) begin
       handle <= cand_handle;
-      length <= packet_length;
     end
 
     assign pass_handle[r] = handle;
-    assign pass_length[r] = length;
 
     for (genvar i = 0; i < SLOTS; i++) begin : g_entry
       logic       entry_clock;
@@ -357,7 +350,6 @@ module rve_dispatch (
     always_ff @(posedge send_clock) begin
       dsp_end[r] <= last_send;
       dsp_handle[r] <= pass_handle[r];
-      dsp_length[r] <= pass_length[r];
       dsp_rule[r] <= pass_rule[r][send_index[r][INDEX_BITS-1:0]];
       dsp_start[r] <= pass_start[r][send_index[r][INDEX_BITS-1:0]];
       dsp_stop[r] <= pass_stop[r][send_index[r][INDEX_BITS-1:0]];

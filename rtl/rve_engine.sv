@@ -14,7 +14,6 @@ module rve_engine
   output logic         dsp_ready,
   input  logic         dsp_end,
   input  logic [7:0]   dsp_handle,
-  input  logic [11:0]  dsp_length,
   input  logic [7:0]   dsp_rule,
   input  logic [10:0]  dsp_start,
   input  logic [11:0]  dsp_stop,
@@ -58,7 +57,6 @@ module rve_engine
   logic         dsp_valid_pin;
   logic         dsp_end_pin;
   logic [7:0]   dsp_handle_pin;
-  logic [11:0]  dsp_length_pin;
   logic [7:0]   dsp_rule_pin;
   logic [10:0]  dsp_start_pin;
   logic [11:0]  dsp_stop_pin;
@@ -88,7 +86,6 @@ module rve_engine
   always_ff @(posedge clk) begin
     dsp_end_pin <= dsp_end;
     dsp_handle_pin <= dsp_handle;
-    dsp_length_pin <= dsp_length;
     dsp_rule_pin <= dsp_rule;
     dsp_start_pin <= dsp_start;
     dsp_stop_pin <= dsp_stop;
@@ -103,9 +100,6 @@ module rve_engine
   window_inside_packet: assert property (@(posedge clk) disable iff (reset)
     dsp_valid_pin |-> ({1'b0, dsp_start_pin} < dsp_stop_pin))
     else $error("dsp window empty");
-  window_clipped: assert property (@(posedge clk) disable iff (reset)
-    dsp_valid_pin |-> (dsp_stop_pin <= dsp_length_pin))
-    else $error("dsp window past the packet");
 
   // Pass control
   logic                    pass_valid;

@@ -159,7 +159,6 @@ module rve_top (
   logic [3:0]             dsp_ready;
   logic [3:0]             dsp_end;
   logic [3:0][7:0]        dsp_handle;
-  logic [3:0][11:0]       dsp_length;
   logic [3:0][7:0]        dsp_rule;
   logic [3:0][10:0]       dsp_start;
   logic [3:0][11:0]       dsp_stop;
@@ -214,7 +213,6 @@ module rve_top (
     .dsp_ready      (dsp_ready),
     .dsp_end        (dsp_end),
     .dsp_handle     (dsp_handle),
-    .dsp_length     (dsp_length),
     .dsp_rule       (dsp_rule),
     .dsp_start      (dsp_start),
     .dsp_stop       (dsp_stop),
@@ -363,7 +361,6 @@ module rve_top (
     .dsp_ready     (dsp_ready[0]),
     .dsp_end       (dsp_end[0]),
     .dsp_handle    (dsp_handle[0]),
-    .dsp_length    (dsp_length[0]),
     .dsp_rule      (dsp_rule[0]),
     .dsp_start     (dsp_start[0]),
     .dsp_stop      (dsp_stop[0]),
@@ -398,7 +395,6 @@ module rve_top (
     .dsp_ready     (dsp_ready[1]),
     .dsp_end       (dsp_end[1]),
     .dsp_handle    (dsp_handle[1]),
-    .dsp_length    (dsp_length[1]),
     .dsp_rule      (dsp_rule[1]),
     .dsp_start     (dsp_start[1]),
     .dsp_stop      (dsp_stop[1]),
@@ -433,7 +429,6 @@ module rve_top (
     .dsp_ready     (dsp_ready[2]),
     .dsp_end       (dsp_end[2]),
     .dsp_handle    (dsp_handle[2]),
-    .dsp_length    (dsp_length[2]),
     .dsp_rule      (dsp_rule[2]),
     .dsp_start     (dsp_start[2]),
     .dsp_stop      (dsp_stop[2]),
@@ -468,7 +463,6 @@ module rve_top (
     .dsp_ready     (dsp_ready[3]),
     .dsp_end       (dsp_end[3]),
     .dsp_handle    (dsp_handle[3]),
-    .dsp_length    (dsp_length[3]),
     .dsp_rule      (dsp_rule[3]),
     .dsp_start     (dsp_start[3]),
     .dsp_stop      (dsp_stop[3]),
