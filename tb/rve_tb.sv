@@ -163,6 +163,7 @@ module rve_tb;
   int vd_ready_percent = 100;
   int vd_stall_percent = 0;
   int vd_stall_left = 0;
+  bit vd_hold = 0;
 
   // Packets
   payload_t packet_data [PACKETS];
@@ -174,6 +175,7 @@ module rve_tb;
   bit packet_no_eop [PACKETS];
   int packet_sop_cycle [PACKETS];
   bit packet_lost [PACKETS];
+  bit packet_flipped [PACKETS];
 
   // Candidates
   int cand_count = 0;
@@ -223,6 +225,8 @@ module rve_tb;
   int total_verdicts = 0;
   int total_matches = 0;
   int total_undecided = 0;
+  bit log_engines = 0;
+  int verdict_engines [$];
 
   // Drivers
   int beat_queue [$];
@@ -246,7 +250,7 @@ module rve_tb;
 
   // Core reset tracking, in sampled edges
   bit rst_seen = 1;
-  bit reset_applied = 0;
+  bit core_started = 0;
   int edges_since_fall = 0;
   int edges_since_rise = NEVER;
   int first_beat_after_reset = -1;
@@ -280,7 +284,8 @@ module rve_tb;
     return (length + BEAT_BYTES - 1) / BEAT_BYTES;
   endfunction
 
-  // Background byte kinds: random, small alphabet, one byte repeated
+  // Background byte kinds: random, small alphabet, one byte repeated, the
+  // dense alphabet of the interval test
   function automatic int new_packet(int length, int background);
     int p;
     logic [7:0] fill;
@@ -297,11 +302,13 @@ module rve_tb;
     packet_no_eop[p] = 0;
     packet_sop_cycle[p] = -1;
     packet_lost[p] = 0;
+    packet_flipped[p] = 0;
     fill = main_random.pattern_byte();
     for (int i = 0; i < MAX_PACKET_BYTES; i++) begin
       case (background)
         0: packet_data[p][i] = 8'(main_random.next());
         1: packet_data[p][i] = main_random.pattern_byte();
+        3: packet_data[p][i] = main_random.dense_byte();
         default: packet_data[p][i] = fill;
       endcase
     end
@@ -586,6 +593,9 @@ module rve_tb;
     if (cand_kind[c] == KIND_ENGINE) begin
       int e;
       e = rule / 256;
+      if (log_engines) begin
+        verdict_engines.push_back(e);
+      end
       check_order(e, engine_index_of(c));
       exp_verdicts[e]++;
       if (got.code == VD_MATCH) begin
@@ -689,6 +699,9 @@ module rve_tb;
       int i;
       i = BEAT_BYTES * b + k;
       data[8 * k +: 8] = (i < MAX_PACKET_BYTES) ? packet_data[p][i] : 8'(beat_random.next());
+      if (packet_flipped[p]) begin
+        data[8 * k +: 8] = ~data[8 * k +: 8];
+      end
     end
     pf_beat_valid <= 1'b1;
     pf_beat_data <= data;
@@ -728,7 +741,6 @@ module rve_tb;
     // Core reset as the block sees it: in effect from edge 3 after rst_n
     // falls, through edge 4 after it rises
     if (sampled_rst_n === 1'b0) begin
-      reset_applied = 1;
       if (rst_seen) begin
         edges_since_fall = 0;
       end
@@ -750,9 +762,22 @@ module rve_tb;
     quiet = (sampled_rst_n !== 1'b1 && edges_since_fall >= RESET_ENTRY) ||
             (sampled_rst_n === 1'b1 && edges_since_rise <= RESET_EXIT);
 
+    // The block may start in any state, so nothing is judged or taken
+    // before the first reset has acted at its entry edge
+    if (!core_started) begin
+      if (sampled_rst_n !== 1'b1 && edges_since_fall == RESET_ENTRY) begin
+        core_started = 1;
+        core_reset_begins();
+        restart_order();
+      end
+      pf_beat_valid <= 1'b0;
+      pf_cand_valid <= 1'b0;
+      vd_ready <= 1'b0;
+      return;
+    end
+
     // Nothing moves while the core is in reset
-    if (!reset_applied) begin
-    end else if (quiet) begin
+    if (quiet) begin
       if (sampled_beat_ready !== 1'b0 || sampled_cand_ready !== 1'b0) begin
         fail($sformatf("ready not low in core reset (edge %0d after rst_n %s): beat_ready %b cand_ready %b",
                        (sampled_rst_n === 1'b1) ? edges_since_rise : edges_since_fall,
@@ -847,7 +872,9 @@ module rve_tb;
     end
 
     // Verdict back-pressure, with stall bursts
-    if (vd_stall_left > 0) begin
+    if (vd_hold) begin
+      vd_ready <= 1'b0;
+    end else if (vd_stall_left > 0) begin
       vd_stall_left--;
       vd_ready <= 1'b0;
     end else if (verdict_random.chance(vd_stall_percent)) begin
@@ -1101,10 +1128,14 @@ module rve_tb;
   endtask
 
   // A random rule in each of the given engines, loaded over AHB
-  task automatic make_rule(int rule, bit shuffle = 0);
+  task automatic make_rule(int rule, bit shuffle = 0, bit dense = 0);
     content_t contents [CONTENTS];
     int count;
-    main_random.random_contents(contents, count);
+    if (dense) begin
+      main_random.dense_contents(contents, count);
+    end else begin
+      main_random.random_contents(contents, count);
+    end
     rule_contents[rule] = contents;
     rule_count[rule] = count;
     load_rule(rule, compile_rule(contents, count, 1), shuffle);
@@ -1127,12 +1158,14 @@ module rve_tb;
     return index;
   endfunction
 
-  task automatic add_engine_rule(int e);
+  task automatic add_engine_rule(int e, bit dense = 0);
     int rule;
+    bit shuffle;
     rule = e * 256 + free_index(e);
     engine_rules[e][engine_rule_count[e]] = rule;
     engine_rule_count[e]++;
-    make_rule(rule, main_random.chance(25));
+    shuffle = main_random.chance(25);
+    make_rule(rule, shuffle, dense);
   endtask
 
   task automatic setup_rules(int per_engine);
@@ -1370,6 +1403,7 @@ module rve_tb;
       "backpressure": test_backpressure();
       "passes": test_passes();
       "corner": test_corner();
+      "intervals": test_intervals();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -145,6 +145,101 @@ package rve_tb_pkg;
       end
     endfunction
 
+    // Mostly a and b, some c, now and then a dot
+    function logic [7:0] dense_byte();
+      case (below(20))
+        0: return 8'h2E;
+        1, 2, 3: return 8'h63;
+        default: return 8'h61 + 8'(below(2));
+      endcase
+    endfunction
+
+    // Rules over the dense alphabet. Early contents end often and most gaps
+    // are too long for the two groups that open starts directly, so the
+    // pending intervals merge, fill and overflow. Wildcards between a
+    // content's first and last byte spread the ends over every position.
+    function void dense_contents(output content_t contents [CONTENTS], output int count);
+      int left;
+      bit long_rule;
+      count = between(2, CONTENTS);
+      long_rule = chance(35);
+      left = POSITIONS;
+      for (int k = 0; k < CONTENTS; k++) begin
+        contents[k].length = 0;
+        contents[k].distance = 0;
+        contents[k].within_limit = 0;
+        for (int j = 0; j < 16; j++) begin
+          contents[k].bytes[j] = 8'h00;
+          contents[k].fold[j] = 0;
+          contents[k].wild[j] = 0;
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        int most;
+        int length;
+        bit last;
+        last = (k == count - 1);
+        most = left - (count - 1 - k);
+        if (most > 16) begin
+          most = 16;
+        end
+        if (long_rule && !last) begin
+          length = between((most < 4) ? most : 4, most);
+        end else if (chance(25) && most >= 3) begin
+          length = between(3, (most < 10) ? most : 10);
+        end else begin
+          length = between(1, last ? 3 : 2);
+          length = (length > most) ? most : length;
+        end
+        contents[k].length = length;
+        left -= length;
+        for (int j = 0; j < length; j++) begin
+          if (last && below(3) == 0) begin
+            contents[k].bytes[j] = 8'h63;
+          end else begin
+            contents[k].bytes[j] = 8'h61 + 8'(below(2));
+          end
+          contents[k].wild[j] = (j > 0) && (j < length - 1) && chance(80);
+        end
+        if (k == 0) begin
+          if (chance(80)) begin
+            contents[k].distance = 0;
+            contents[k].within_limit = 2047;
+          end else begin
+            contents[k].distance = between(0, 6);
+            contents[k].within_limit = contents[k].distance + between(0, 40);
+          end
+          continue;
+        end
+        case (below(10))
+          0, 1, 2, 3: begin
+            contents[k].distance = between(2, 20);
+            contents[k].within_limit = contents[k].distance + between(0, 3);
+          end
+          4, 5: begin
+            contents[k].distance = between(2, 12);
+            contents[k].within_limit = contents[k].distance + between(4, 16);
+          end
+          6: begin
+            contents[k].distance = between(0, 1);
+            contents[k].within_limit = contents[k].distance + between(0, 3);
+          end
+          7: begin
+            contents[k].distance = between(3, 6);
+            contents[k].within_limit = contents[k].distance;
+          end
+          8: begin
+            contents[k].distance = 0;
+            contents[k].within_limit = 2047;
+          end
+          default: begin
+            contents[k].distance = between(21, 40);
+            contents[k].within_limit = contents[k].distance + between(0, 8);
+          end
+        endcase
+      end
+    endfunction
+
   endclass
 
   // One content of fixed text, for directed cases

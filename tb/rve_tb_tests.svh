@@ -554,6 +554,9 @@
     wait_idle(60000, "rule rewrites");
     check_readback(rule);
     check_counters("after rule rewrites");
+
+    blocked_payload();
+    check_counters("after test mode");
   endtask
 
   //--------------------------------------------------------------------
@@ -921,6 +924,7 @@
     end
     wait_idle(30000, "packets without hits");
     print_latency();
+    rotation_check();
     check_counters("passes");
   endtask
 
@@ -1121,3 +1125,270 @@
     end
     return (span > 2048) ? 2048 : span;
   endfunction
+
+  //--------------------------------------------------------------------
+  // Pending intervals under dense traffic
+
+  // Up to SLOTS candidates per engine over the dense alphabet, with window
+  // ends in every lane, ends shared within a pass and short windows that
+  // finish before longer ones of the same pass
+  function automatic void dense_packet(int length);
+    int p;
+    int picked [32];
+    int added;
+    p = new_packet(length, 3);
+    added = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      int count;
+      int last_stop;
+      count = main_random.below(SLOTS + 1);
+      pick_rules(e, count, picked);
+      last_stop = length;
+      for (int n = 0; n < count; n++) begin
+        int start;
+        int stop;
+        case (main_random.below(4))
+          0: start = 0;
+          1: start = main_random.below(8);
+          2: start = main_random.below(length);
+          default: start = main_random.below((length < 40) ? length : 40);
+        endcase
+        case (main_random.below(6))
+          0: stop = length;
+          1: stop = start + main_random.between(1, 8);
+          2: stop = last_stop;
+          3: stop = last_stop + main_random.between(-3, 3);
+          default: stop = main_random.between(start + 1, length);
+        endcase
+        if (stop <= start) begin
+          stop = start + 1;
+        end
+        if (stop > length) begin
+          stop = length;
+        end
+        if (main_random.chance(20)) begin
+          int at;
+          bit off_limits;
+          at = start + main_random.below(stop - start);
+          off_limits = main_random.chance(30);
+          void'(plant(p, picked[n], at, off_limits));
+        end
+        void'(add_candidate(p, picked[n], start, (stop == length && main_random.chance(30)) ? 4095 : stop - start, 0));
+        last_stop = stop;
+        added++;
+      end
+    end
+    if (added == 0) begin
+      void'(add_candidate(p, engine_rules[main_random.below(ENGINES)][0], 0, 0, 1));
+    end else begin
+      cand_last[cand_count - 1] = 1;
+    end
+    send_packet(p);
+  endfunction
+
+  task automatic test_intervals();
+    int packets;
+    int undecided_before;
+    int matches_before;
+    packets = 110;
+    if ($value$plusargs("packets=%d", packets)) begin
+    end
+    cycle_limit = 120000;
+    beat_gap_percent = 5;
+    cand_gap_percent = 5;
+    vd_ready_percent = 95;
+    for (int e = 0; e < ENGINES; e++) begin
+      while (engine_rule_count[e] < 2 * SLOTS) begin
+        add_engine_rule(e, 1);
+      end
+    end
+    if ($test$plusargs("sweep")) begin
+      end_sweep();
+      packets /= 2;
+    end
+    for (int n = 0; n < packets; n++) begin
+      dense_packet(main_random.between(24, 260));
+    end
+    wait_idle(100000, "dense traffic");
+    check_counters("dense traffic");
+  endtask
+
+  //--------------------------------------------------------------------
+  // Collector rotation and test mode
+
+  // Every engine's verdict queue is filled behind a held vd_ready. Once it
+  // is released, the first picks may already sit in the output registers,
+  // so the order is judged from the fifth verdict on, where each engine
+  // still holds at least a full pass.
+  task automatic rotation_check();
+    int seen [ENGINES];
+    int order [$];
+    vd_hold = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        void'(full_pass_packet(e, 48, SLOTS));
+      end
+    end
+    repeat (1500) @(posedge clk);
+    verdict_engines.delete();
+    log_engines = 1;
+    vd_hold = 0;
+    wait_idle(10000, "verdicts held back on every engine");
+    log_engines = 0;
+    for (int n = 4; n < 12 && n < verdict_engines.size(); n++) begin
+      order.push_back(verdict_engines[n]);
+    end
+    $display("rve_tb: engines of verdicts 4 to 11 after the release: %p", order);
+    if (order.size() < 8) begin
+      fail($sformatf("only %0d verdicts after the release", verdict_engines.size()));
+      return;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      seen[e] = 0;
+    end
+    for (int n = 0; n < ENGINES; n++) begin
+      seen[order[n]]++;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (seen[e] != 1) begin
+        fail($sformatf("collector rotation: engine %0d served %0d times in four picks with every engine waiting",
+                       e, seen[e]));
+      end
+    end
+    for (int n = ENGINES; n < 2 * ENGINES; n++) begin
+      if (order[n] != order[n - ENGINES]) begin
+        fail("collector rotation: second round in another order");
+      end
+    end
+  endtask
+
+  // Test mode in normal clocking blocks the payload banks, so a packet
+  // written meanwhile leaves its slot with the bytes of the packet before
+  // it. The resets bypass their synchronizers and the registers still work.
+  task automatic blocked_payload();
+    int rules [2];
+    int first;
+    int blocked;
+    int p;
+    rules[0] = engine_rules[0][0];
+    rules[1] = engine_rules[1][0];
+    first = new_packet(256, 0);
+    for (int n = 0; n < 2; n++) begin
+      void'(plant(first, rules[n], 20 + 90 * n, 0));
+      void'(add_candidate(first, rules[n], 0, 256, n == 1));
+    end
+    send_packet(first);
+    for (int n = 0; n < 15; n++) begin
+      p = new_packet(16, 0);
+      void'(add_candidate(p, rules[0], 0, 0, 1));
+      send_packet(p);
+    end
+    wait_idle(20000, "packets ahead of test mode");
+
+    clk_edge();
+    test_mode = 1'b1;
+    repeat (10) @(posedge hclk);
+    ahb_write(REG_STAGE + 4 * 9, 32'h7E57_0009);
+    stage_model[9] = 32'h7E57_0009;
+    ahb_expect(REG_STAGE + 4 * 9, stage_model[9], "staging word written in test mode");
+    blocked = new_packet(256, 0);
+    packet_data[blocked] = packet_data[first];
+    packet_flipped[blocked] = 1;
+    cand_paused = 1;
+    for (int n = 0; n < 2; n++) begin
+      void'(add_candidate(blocked, rules[n], 0, 256, n == 1));
+    end
+    send_packet(blocked);
+    while (beat_queue.size() > 0 || beat_packet >= 0) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    clk_edge();
+    test_mode = 1'b0;
+    repeat (20) @(posedge clk);
+    cand_paused = 0;
+    wait_idle(20000, "packet written in test mode");
+
+    // Whether a blocked beat counts in BEATS is left open, so the counters
+    // start again from here
+    ahb_write(REG_CONTROL, 32'h1);
+    clear_expected_counters();
+  endtask
+
+  //--------------------------------------------------------------------
+  // Content ends on every position and lane
+
+  // Four contents with gaps of 9, so that every start comes from a pending
+  // interval. Rule r ends its first three contents at positions r, r + 10
+  // and r + 20; the middle of each content is wild.
+  function automatic void sweep_contents(int r, output content_t contents [CONTENTS]);
+    int lengths [CONTENTS];
+    string letters;
+    lengths = '{r + 1, 10, 10, 11 - r};
+    letters = "mnpqrstu";
+    for (int k = 0; k < CONTENTS; k++) begin
+      contents[k].length = lengths[k];
+      contents[k].distance = (k == 0) ? 0 : 9;
+      contents[k].within_limit = (k == 0) ? 2047 : 9;
+      for (int j = 0; j < 16; j++) begin
+        contents[k].bytes[j] = (j == lengths[k] - 1) ? letters[2 * k + 1] : letters[2 * k];
+        contents[k].fold[j] = 0;
+        contents[k].wild[j] = (j > 0) && (j < lengths[k] - 1);
+      end
+    end
+  endfunction
+
+  // A chain of the rule's contents from the given one on, with exact gaps;
+  // returns the offset after it
+  function automatic int place_chain(int p, int at, content_t contents [CONTENTS], int from);
+    int position;
+    position = at;
+    for (int k = from; k < CONTENTS; k++) begin
+      if (k > from) begin
+        position += contents[k].distance;
+      end
+      for (int j = 0; j < contents[k].length; j++) begin
+        packet_data[p][position] = contents[k].wild[j] ? "x" : contents[k].bytes[j];
+        position++;
+      end
+    end
+    return position;
+  endfunction
+
+  // Each window holds a chain without its first content, which only a
+  // wrong end can complete, then the whole chain at one lane alignment.
+  // The alignments rotate over four packets, so that every slot sees each.
+  task automatic end_sweep();
+    content_t contents [CONTENTS];
+    int index;
+    for (int r = 0; r <= 10; r++) begin
+      sweep_contents(r, contents);
+      text_rule_everywhere(index, contents, CONTENTS);
+      for (int turn = 0; turn < LANES; turn++) begin
+        int p;
+        int at;
+        int starts [LANES];
+        int stops [LANES];
+        p = new_packet(2048, 2);
+        for (int i = 0; i < MAX_PACKET_BYTES; i++) begin
+          packet_data[p][i] = ".";
+        end
+        at = 0;
+        for (int j = 0; j < LANES; j++) begin
+          starts[j] = at;
+          at = place_chain(p, at + 3, contents, 1) + 5;
+          at += (LANES + (turn + j) % LANES - at % LANES) % LANES;
+          at = place_chain(p, at, contents, 0) + 2;
+          stops[j] = at;
+        end
+        packet_length[p] = at;
+        packet_beats[p] = beats_of(at);
+        for (int e = 0; e < ENGINES; e++) begin
+          for (int j = 0; j < LANES; j++) begin
+            void'(add_candidate(p, e * 256 + index, starts[j], stops[j] - starts[j], e == ENGINES - 1 && j == LANES - 1));
+          end
+        end
+        send_packet(p);
+      end
+    end
+  endtask
