@@ -2,12 +2,16 @@
 # for the clock tree, so the floorplan, placement and check runs end on
 # placement, the grid and their own checks. Setup and hold are left to
 # sign-off, so that every stage writes its database however far timing is.
+# The kit's LEF has no antenna rules (ANT-9700) and density rules that the
+# router does not take on (DRT-9890); density is left to the deck after fill.
+# From the clock tree on, SS and FF are loaded together, and the closing
+# checks report on the first (STA-1556), which is SS.
 switch -- $::env(STAGE) {
   floorplan { check_run {power_grid} }
   place { check_run {placement power_grid} }
   check { check_run {placement} }
-  cts { check_run {placement power_grid clocked} }
-  route { check_run {placement power_grid routed clocked} }
-  final { check_run {placement power_grid routed route_violations clocked} }
+  cts { check_run -allow {STA-1556} {placement power_grid clocked} }
+  route { check_run -allow {ANT-9700 DRT-9890 STA-1556} {placement power_grid routed clocked} }
+  final { check_run -allow {ANT-9700 DRT-9890 STA-1556} {placement power_grid routed route_violations clocked} }
   default { check_run }
 }
