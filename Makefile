@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 
+.DELETE_ON_ERROR:
+
 THREADS ?= 4
 ENGINE_DESIGN ?= designs/rve_engine.json
 TOP_DESIGN ?= design.json
@@ -27,7 +29,7 @@ TOP_ENV = LEVEL=rve_top BUILD_DIR=$(TOP) FLOW_THREADS=$(THREADS) \
 
 .PHONY: all synth floorplan place views bench \
   synth-engine floorplan-engine place-engine views-engine synth-top floorplan-top place-top \
-  early check-floorplan check-stage-guard check-slvt eqcheck-engine ci clean FORCE
+  early check-floorplan check-stage-guard check-slvt equivalence-engine ci clean bumps check-bumps FORCE
 
 all: place
 
@@ -53,8 +55,8 @@ $(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v FORCE
 	  $(LAYOUT_SCRIPTS) $(ENGINE_SDC)
 $(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/floorplan.odb flow/place.tcl flow/stage_checks.tcl $(LAYOUT_SCRIPTS) $(ENGINE_SDC) -- $(ENGINE_DENSITY)
-$(ENGINE)/views.stamp: $(ENGINE)/place.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/place.odb flow/abstract.tcl flow/common.tcl $(ENGINE_SDC)
+$(ENGINE)/views.stamp: $(ENGINE)/final.def FORCE
+	@$(STAMP) $@ $(ENGINE)/final.def flow/views.tcl flow/common.tcl $(ENGINE_SDC)
 $(TOP)/synth.stamp: $(ENGINE)/rve_engine_SS.lib FORCE
 	@test -f $(TOP_DESIGN) || { echo "$(TOP_DESIGN) is missing"; exit 1; }
 	@$(STAMP) $@ tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(ENGINE)/rve_engine_SS.lib -- $(TOP_VT)
@@ -74,10 +76,11 @@ $(ENGINE)/place.odb: $(ENGINE)/place.stamp $(ENGINE)/floorplan.odb
 	$(ENGINE_ENV) PLACE_DENSITY=$(ENGINE_DENSITY) STAGE=place $(LAYOUT) flow/place.tcl > $(ENGINE)/place.log 2>&1 || (tail -20 $(ENGINE)/place.log; exit 1)
 	@cat $(ENGINE)/place.slack.rpt
 
-# Views are written one corner a session, so that no corner leaks into another.
-$(ENGINE_VIEWS) &: $(ENGINE)/views.stamp $(ENGINE)/place.odb
+# The top is built on the routed engine's views. They are written one corner
+# a session, so that no corner leaks into another.
+$(ENGINE_VIEWS) &: $(ENGINE)/views.stamp $(ENGINE)/final.def
 	for corner in SS TT FF; do \
-	  $(ENGINE_ENV) CORNER=$$corner ABSTRACT_SOURCE=place STAGE=views $(LAYOUT) flow/abstract.tcl \
+	  $(ENGINE_ENV) CORNER=$$corner STAGE=views $(LAYOUT) flow/views.tcl \
 	    > $(ENGINE)/views_$$corner.log 2>&1 || { tail -20 $(ENGINE)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -95,6 +98,14 @@ $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
 clean:
 	rm -rf $(ENGINE) $(TOP)
 
+# The top's supply bumps, generated with its floorplan, are committed for
+# sign-off. The check fails when the floorplan has moved them.
+bumps: $(TOP)/floorplan.odb
+	cp $(TOP)/bumps.toml signoff/rve_top.bumps.toml
+
+check-bumps: $(TOP)/floorplan.odb
+	cmp $(TOP)/bumps.toml signoff/rve_top.bumps.toml || { echo "bumps moved: run make bumps"; exit 1; }
+
 # Checks
 ENGINE_SIGNOFF_CHECKS ?= lock,design,bench
 TOP_SIGNOFF_CHECKS ?= lock,design,bench
@@ -103,8 +114,8 @@ bench:
 	signoff run -j $(THREADS) signoff/rve_top.toml -D design_file=$(TOP_DESIGN) --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/rve_top.bench
 	signoff run -j $(THREADS) signoff/rve_engine.toml -D design_file=$(ENGINE_DESIGN) --only $(ENGINE_SIGNOFF_CHECKS) --out build/signoff/rve_engine.bench
 
-eqcheck-engine: $(ENGINE)/place.odb
-	$(EQUIVALENCE_RUN) rve_engine $(ENGINE)/place.v $(ENGINE)/stages $(ENGINE)/eqcheck $(ENGINE_RTL)
+equivalence-engine: $(ENGINE)/place.odb
+	$(EQUIVALENCE_RUN) rve_engine $(ENGINE)/place.v $(ENGINE)/stages $(ENGINE)/equivalence $(ENGINE_RTL)
 
 early: $(ENGINE)/place.odb $(TOP)/place.odb
 	signoff run -j $(THREADS) signoff/rve_engine.toml -D design_file=$(ENGINE_DESIGN) --early $(ENGINE)/place.def
@@ -130,4 +141,6 @@ check-slvt: $(ENGINE)/place.odb $(TOP)/place.odb
 	python3 flow/slvt_share.py $(ENGINE)/place.v 28
 	python3 flow/slvt_share.py $(TOP)/place.v 28
 
-ci: bench place check-stage-guard eqcheck-engine early check-floorplan check-slvt
+ci: bench place check-stage-guard equivalence-engine early check-floorplan check-bumps check-slvt
+include checks/checks.mk
+include flow/backend.mk

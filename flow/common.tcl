@@ -16,19 +16,54 @@ if {$level eq "rve_top"} {
   read_lef $::env(ENGINE_LEF)
 }
 
-# One corner a session
-# Placement is judged at SS; timing views are written at SS, TT and FF.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+# Corners
+# Placement is judged at SS alone, and each timing view is written in a
+# session of its own corner. From the clock tree on, SS and FF are loaded
+# together, so that hold is repaired where it is tightest.
+proc read_corner_libraries {corner args} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$args [lindex [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+    }
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {$::level eq "rve_top"} {
+    read_liberty {*}$args [string map [list SS $corner] $::env(ENGINE_LIB)]
+  }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
-if {$level eq "rve_top"} {
-  read_liberty [string map [list SS $corner] $::env(ENGINE_LIB)]
+
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
+  foreach name $corners {
+    read_corner_libraries $name -corner $name
+  }
+} else {
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+  set corners [list $corner]
+  read_corner_libraries $corner
+}
+
+# The SRAMs have one typical view, which serves every corner. A library name
+# is read once a session, so each further corner reads a run-time copy under
+# a name of its own.
+foreach memory {fakeram_256x128 fakeregfile_64x64} {
+  foreach name $corners {
+    if {[llength $corners] == 1} {
+      read_liberty $lib_dir/$memory.lib
+      continue
+    }
+    set copy $build/libs/${memory}_$name.lib
+    file mkdir $build/libs
+    set in [open $lib_dir/$memory.lib]
+    set text [read $in]
+    close $in
+    set out [open $copy w]
+    puts -nonewline $out [regsub {library\s*\(\s*\w+\s*\)} $text "library (${memory}_$name)"]
+    close $out
+    read_liberty -corner $name $copy
+  }
 }
 
 # FLOW_SDC replaces the level's constraints, for the tests of the stage checks.

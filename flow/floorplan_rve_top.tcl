@@ -29,9 +29,10 @@ foreach row [$block getRows] {
   }
 }
 
+# place_macro puts the pins of mirrored copies on the routing tracks, which
+# the detailed router needs to reach them.
 proc place_fixed {inst x y orientation} {
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -50,7 +51,9 @@ foreach engine $engines x [list $west $east $west $east] y [list $north $north $
 # the gap between the groups lines up with the engine channels.
 set banks [masters_matching fakeram*]
 set bank_master [[lindex $banks 0] getMaster]
-set bank_width [expr {ceil([micron [$bank_master getWidth]] / $site_width) * $site_width}]
+# The backs of a group's pairs abut exactly: rounded up to the site, they
+# stood 20 nm apart and broke the M4 spacing between the two macros.
+set bank_width [micron [$bank_master getWidth]]
 set bank_height [micron [$bank_master getHeight]]
 set group_width [expr {4 * $bank_width + 2 * $top_bank_channel}]
 set centre [expr {$die_width / 2.0}]

@@ -28,6 +28,11 @@ if {$level eq "rve_engine"} {
     hclk [list scan_in\[19\] scan_out\[19\]]]
 }
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that its flip-flop or
+# gate never sees the outside load directly.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -9,6 +9,15 @@ synth = "build/rve_engine/synth.v"
 def = "build/rve_engine/final.def"
 gds = "build/rve_engine/final.gds"
 
+# Peak workload, measured over the bench's steady window. The rule macros
+# have no characterized power: 2.5 mW each at an access every cycle is an
+# estimate.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+macro_mw.fakeram_256x128 = 2.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rve_engine.func.sdc"]
@@ -20,6 +29,11 @@ sdc = ["constraints/rve_engine.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# The engine is tested inside the top's bench, whose queue needs this model.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,86 @@
+# Back end: clock tree, routing, fill and GDS for each level, the engine's
+# views from its routed database, and the sign-off runs.
+
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+  $(PLATFORM)/lef/fakeregfile_64x64.lef
+CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+SIGNOFF_JOBS ?= 4
+BACKEND_SCRIPTS = flow/common.tcl flow/settings.tcl
+BACKEND_CORNERS = CORNERS="SS FF"
+
+.PHONY: cts route final gds signoff-engine signoff-top slack-engine slack-top \
+  cts-engine route-engine final-engine gds-engine cts-top route-top final-top gds-top
+
+cts: cts-engine cts-top
+route: route-engine route-top
+final: final-engine final-top
+gds: gds-engine gds-top
+
+cts-engine: $(ENGINE)/cts.odb
+route-engine: $(ENGINE)/route.odb
+final-engine: $(ENGINE)/final.def
+gds-engine: $(ENGINE)/final.gds
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.def
+gds-top: $(TOP)/final.gds
+
+# Engine partition
+$(ENGINE)/cts.stamp: $(ENGINE)/place.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
+$(ENGINE)/route.stamp: $(ENGINE)/cts.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
+$(ENGINE)/final.stamp: $(ENGINE)/route.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/route.odb flow/final.tcl flow/common.tcl $(ENGINE_SDC)
+
+$(ENGINE)/cts.odb: $(ENGINE)/cts.stamp $(ENGINE)/place.odb
+	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; exit 1)
+	@cat $(ENGINE)/cts.slack.rpt
+$(ENGINE)/route.odb: $(ENGINE)/route.stamp $(ENGINE)/cts.odb
+	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=route $(LAYOUT) flow/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; exit 1)
+	@cat $(ENGINE)/grt.slack.rpt
+$(ENGINE)/final.def: $(ENGINE)/final.stamp $(ENGINE)/route.odb
+	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(ENGINE)/final.log 2>&1 || (tail -20 $(ENGINE)/final.log; exit 1)
+	@cat $(ENGINE)/final.slack.rpt
+$(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $(ENGINE)/final.def --top rve_engine --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --cells $(CELL_GDS) --allow-empty 'fake.*' --out $@ > $(ENGINE)/gds.log 2>&1 \
+	  || (tail -20 $(ENGINE)/gds.log; exit 1)
+
+# Top level
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $(TOP)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb flow/final.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
+	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
+	@cat $(TOP)/cts.slack.rpt
+$(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
+	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=route $(LAYOUT) flow/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
+	@cat $(TOP)/grt.slack.rpt
+$(TOP)/final.def: $(TOP)/final.stamp $(TOP)/route.odb
+	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(TOP)/final.log 2>&1 || (tail -20 $(TOP)/final.log; exit 1)
+	@cat $(TOP)/final.slack.rpt
+$(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $(TOP)/final.def --top rve_top --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) $(ENGINE)/rve_engine.lef --cells $(CELL_GDS) --block rve_engine=$(ENGINE)/final.gds \
+	  --allow-empty 'fake.*' --out $@ > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
+# Sign-off, one whole run at a time
+signoff-engine: $(ENGINE)/final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/rve_engine.toml --out build/signoff/rve_engine
+
+signoff-top: $(TOP)/final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/rve_top.toml --out build/signoff/rve_top
+
+slack-engine: $(ENGINE)/final.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/rve_engine.toml --only slack,electrical --out build/signoff/rve_engine.slack
+
+slack-top: $(TOP)/final.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/rve_top.toml --only slack,electrical --out build/signoff/rve_top.slack

@@ -1,0 +1,46 @@
+# Final stage: fill, checks, parasitics and the hand-off database
+
+source flow/common.tcl
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_level_sdc
+set block [ord::get_db_block]
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis
+# on the top's bump straps; these are the extraction rules' values.
+if {$level eq "rve_top"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Fill
+# Plain fillers only: decap cells dropped in after routing can break the
+# spacing to wires that are already there.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# Checks
+check_antennas
+detailed_route -check_only -output_drc $build/final.drc.rpt
+check_wiring
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+report_worst_slack -max -digits 1 > $build/final.slack.rpt
+report_tns -digits 1 >> $build/final.slack.rpt
+report_worst_slack -min -digits 1 >> $build/final.slack.rpt
+report_tns -min -digits 1 >> $build/final.slack.rpt
+report_clock_skew -digits 1 >> $build/final.slack.rpt
+report_design_area >> $build/final.slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $build/final.paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full -digits 1 >> $build/final.paths.rpt
