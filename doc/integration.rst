@@ -3,13 +3,13 @@ Integration notes
 ==================
 
 Grado-RVE is delivered as one hard block, ``rve_top``, with its four engine
-partitions already merged in. It is 432 x 288 um in the first estimate, takes
-packets and candidates from the pre-filter on its west edge, sends verdicts on
-its east edge and has its AHB-Lite, clock, reset and scan pins on its south
-edge. Power comes from flip-chip bumps straight above it. The ports and
-registers are specified in ``doc/interface.rst`` and the block's structure in
-``doc/spec.rst``. These notes cover what the chip team needs to place, clock,
-power and test it.
+partitions already merged in. It is 484.38 x 322.92 um, takes packets and
+candidates from the pre-filter on its west edge, sends verdicts on its east
+edge and has its AHB-Lite, clock, reset and scan pins on its south edge, within
+30 um of its centre line. Power comes from flip-chip bumps straight above it.
+The ports and registers are specified in Grado-RVE ports and registers and the
+block's structure in Grado-RVE shift-and rule verifier. These notes cover what
+the chip team needs to place, clock, power and test it.
 
 Clocks
 ======
@@ -59,38 +59,12 @@ entered here from its sign-off timing report.
 Port budgets
 ============
 
-The budgets below are the delays allowed outside the block, in and out, with
-a minimum of zero. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded
-with 4 fF in the block's own timing.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 42
-
-   * - ports
-     - clock
-     - outside
-     - notes
-   * - ``pf_beat_*``, ``pf_cand_*``
-     - ``clk``
-     - 0.722 ns
-     - the pre-filter ends its hash compare in the same cycle
-   * - ``vd_*``
-     - ``clk``
-     - 0.500 ns
-     -
-   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
-       ``hready``, ``hreadyout``, ``hresp``, ``hrdata``
-     - ``hclk``
-     - 1.6 ns
-     -
-   * - every port in scan shift
-     - either, at 10 ns
-     - 3.0 ns
-     -
-
-``rst_n`` and ``hresetn`` are asynchronous. ``test_mode`` and ``scan_en`` are
-static in each mode.
+The delays allowed outside the block at each port, the drivers and loads the
+block was timed with, and the reference point of the budgets are given in
+Grado-RVE ports and registers (section Port timing). The pre-filter gets the
+largest share, because it ends its hash compare in the same cycle to hold the
+inspection latency. ``rst_n`` and ``hresetn`` are asynchronous, and
+``test_mode`` and ``scan_en`` are static in each mode.
 
 Resets
 ======
@@ -98,15 +72,17 @@ Resets
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low, can be asserted at any time and are synchronized inside the
 block. The reset takes effect at the third clock edge of its domain after the
-pin falls and ends with the fourth edge after it rises. Both clocks must run
-while a reset is applied and released, and each reset must stay low for at
-least 16 ns, so that the other domain sees it.
+pin falls and ends with the fourth edge after it rises, so the first transfer
+after it can come at the fifth. Both clocks must run while a reset is applied
+and released, and each reset must stay low for at least 16 ns, so that the
+other domain sees it.
 
 The two resets can be applied in either order or alone. A core reset alone
 drops the traffic in flight, frees every packet slot and keeps the rule store.
-A fabric reset alone leaves the traffic running. ``doc/interface.rst`` gives
-the full behaviour of each. After power-up the rules must be loaded over AHB
-before candidates are sent, since the rule store has no reset.
+A fabric reset alone leaves the traffic running. Grado-RVE ports and registers
+(section Resets) gives the full behaviour of each. After power-up the rules
+must be loaded over AHB before candidates are sent, since the rule store has no
+reset.
 
 In test mode the synchronizers are bypassed and each reset pin acts directly
 on its domain, so both resets should be held high during scan shift.
@@ -145,10 +121,11 @@ Power
 
 The block has one VDD and one VSS. Its supply pins are its M9 straps, and the
 flip-chip bumps stand over the whole block on a 50 um array, VDD and VSS
-alternating. With the first-estimate outline the array is 9 x 6 bumps at
-25 um + 50 um steps from the lower left corner, 27 of each net. The block owns
-M8 and M9 for power only, and no chip signal may route over it on those
-layers. Signals route on M1 to M7 inside the block.
+alternating. The array is 10 x 6 bumps at 50 um steps, with the first row
+25 um above the block's lower edge and the first column 26 um from its west
+edge, 30 of each net. The block owns M8 and M9 for power only, and no chip
+signal may route over it on those layers. Signals route on M1 to M7 inside
+the block.
 
 Static IR drop inside the block is budgeted at 2.4% of the supply per rail at
 the peak workload (3% at 1.25 times peak), 1.8% in the top's grid and 0.6% in

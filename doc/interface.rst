@@ -139,6 +139,54 @@ or data steady while ready is low. Once the block raises ``vd_valid`` it keeps
 it high, with ``vd_data`` unchanged, until the verdict is transferred or a core
 reset takes effect.
 
+Port timing
+-----------
+
+Each port has a budget outside the block, the same for input and output
+delay, with a minimum of zero. The budgets count from the mean clock arrival
+at the block's port registers, not from the clock pin. The insertion delay
+from the clock pin to that mean arrival is given per corner in the
+Integration notes (section Clocks). Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 44 16 18 22
+
+   * - ports
+     - clock
+     - mode
+     - outside
+   * - ``pf_beat_*``, ``pf_cand_*``
+     - ``clk``
+     - ``func``
+     - 0.722 ns
+   * - ``vd_valid``, ``vd_ready``, ``vd_data``
+     - ``clk``
+     - ``func``
+     - 0.500 ns
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     - ``func``
+     - 1.6 ns
+   * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk``
+     - ``func``
+     - 0.222 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - ``func``
+     - 0.8 ns
+   * - every port but the clocks, ``test_mode`` and ``scan_en``
+     - its domain's clock, at 10 ns
+     - ``shift``
+     - 3.0 ns
+
+In ``func``, ``rst_n`` and ``hresetn`` are asynchronous and only bounded to
+one ``clk`` period from the pin. ``test_mode`` is static in each mode, and
+``scan_en`` is static in ``shift``.
+
 Packets
 =======
 
@@ -209,8 +257,8 @@ Checks
 The dispatcher checks the candidate at the head of each ring, in this order.
 
 1. If its packet has not yet been given its slot (the SOP beat still waits in
-   the skid buffer or the ingress pipeline), or the packet is not yet
-   complete, the candidate waits.
+   the beat skid buffer), or the packet is not yet complete, the candidate
+   waits.
 2. A stale candidate is retired with a STALE verdict.
 3. A candidate with length 0 is retired without a verdict.
 4. A candidate whose start is at or past the packet length is retired with a
@@ -218,10 +266,12 @@ The dispatcher checks the candidate at the head of each ring, in this order.
    for a rule whose valid bit is clear.
 5. Any other candidate goes into a pass on its engine.
 
-A slot is freed once its packet's ``last`` candidate has been transferred and
-every candidate of the packet counted at acceptance has been answered. A
-candidate is answered when its verdict is transferred on ``vd_*``, or, for a
-release-only candidate, when the dispatcher retires it.
+A slot is freed once its packet's ``last`` candidate has been retired or put
+into a pass and every candidate of the packet has been answered. A candidate
+is answered when the dispatcher retires it (checks 2 to 4), or, if it ran in
+a pass, when its verdict is taken into the ``vd`` output register or the skid
+register behind it. A slot can therefore be freed while the last verdict of
+its packet still waits on ``vd_*``.
 
 Verdicts
 ========
@@ -279,12 +329,12 @@ candidate gets one whatever its length.
 Verdicts from one engine leave in pass order. Within a pass they leave in the
 order of their window ends (the clipped end offset), and candidates whose
 windows end at the same offset leave in the order in which they were
-transferred. A verdict is formed once the group (four aligned bytes) that
-holds its window's last byte has passed the state update, so verdicts whose
-windows end in one group leave on consecutive cycles. Between engines, and between the engines and the
-dispatcher's own verdicts (STALE and the NO_MATCH of a window past the end),
-the order is free. The collector serves its five sources in rotation and skips
-idle ones. Any order not stated here is free.
+transferred. A verdict is formed once the group (four aligned bytes) that holds
+its window's last byte has passed the state update, so verdicts whose windows
+end in one group leave on consecutive cycles. Between engines, and between the
+engines and the dispatcher's own verdicts (STALE and the NO_MATCH of a window
+past the end), the order is free. The collector serves its five sources in
+rotation and skips idle ones. Any order not stated here is free.
 
 Latency
 -------
@@ -295,7 +345,8 @@ take the group that holds the window's last byte. It ends at the edge at which
 ``vd_data`` first shows that verdict with ``vd_valid`` high. Without
 contention (no other source's verdict queued ahead and ``vd_ready`` high) a
 verdict takes 5 cycles. Verdicts whose windows end in the same group leave on
-consecutive cycles, the last after 4 + ``SLOTS`` cycles. The limit is 9.
+consecutive cycles, the last after 4 + ``SLOTS`` cycles, which is 7 with
+three slots per engine. The limit is 9.
 
 The lane edge is inside the engine, so the block reports the latency itself.
 Each engine verdict carries its age in cycles since that edge. The collector
@@ -345,8 +396,8 @@ byte ``b`` at packet offset ``p``, every position is updated at once::
    S'[i] = M_i(b) & (start[i] ? open(k(i), p) : S[i-1])
 
 where ``M_i`` is the byte match of position ``i`` and ``k(i)`` the content that
-starts at ``i``. Content ``k`` ends at offset ``p`` when ``S'`` is set at its end
-position.
+starts at ``i``. Content ``k`` ends at offset ``p`` when ``S'`` is set at its
+end position.
 
 For content 0, ``open(0, p)`` holds when ``p - ws`` lies in ``[d0, w0]``. For
 content ``k`` >= 1, ``open(k, p)`` holds when some end ``e`` of content
@@ -491,7 +542,7 @@ that gets one has no effect.
    * - 0x100 + 16e, e = 0 to 3
      - ``PASSES[e]``
      - R
-     - passes started by engine ``e``
+     - passes sent to engine ``e``
    * - 0x104 + 16e
      - ``VERDICTS[e]``
      - R
@@ -515,7 +566,7 @@ that gets one has no effect.
    * - 0x14C
      - ``CANDIDATES``
      - R
-     - candidates transferred on ``pf_cand_*``
+     - candidates taken from ``pf_cand_*`` into the rings
    * - 0x150
      - ``STALE``
      - R
@@ -631,9 +682,11 @@ Core reset alone
 Fabric reset alone
 ------------------
 
-* The AHB slave goes idle with ``hreadyout`` high and ``hresp`` OKAY. An access
-  in progress is abandoned on the AHB side. If its request had already reached
-  the core, it completes there and its result is lost.
+* The AHB slave goes idle, with ``hreadyout`` already high and ``hresp``
+  OKAY at edge 3 after ``hresetn`` falls. An access in progress is abandoned
+  on the AHB side. If its request had already reached the core, which copies
+  the address and write data when it takes a request, it completes there and
+  its result is lost.
 * Beats, candidates, passes, verdicts, rules and counters are not affected.
 * After the reset, the bridge starts a new request only once it has seen both
   the core's acknowledge and its busy signal low, through synchronizers that

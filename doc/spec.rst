@@ -21,14 +21,15 @@ The block is built in ASAP7. The core runs on ``clk`` at 900 MHz
 asynchronous to the core. It is hierarchical. Four hardened engine partitions
 (module ``rve_engine``, instances ``u_engine0`` to ``u_engine3``) sit around
 the top (``rve_top``), which holds the payload buffer, the candidate queue,
-dispatch, verdict collection and the registers. At the planned size of four
-rule slots per engine (``SLOTS`` = 4) the block has about 113,000 instances
+dispatch, verdict collection and the registers. Each engine has three rule
+slots (``SLOTS`` = 3), the value that the run record Sizing: rule slots per
+engine settled on. The block then has about 132,000 instances as synthesized
 and 25 SRAM macros.
 
 Everything that is seen at the block's ports and registers, the matching
-function included, is specified in ``doc/interface.rst``. This document covers
-how the block is built to meet it: units, pipeline, memories, clocks, floorplan
-and power, and the sizes and margins that follow from them.
+function included, is specified in Grado-RVE ports and registers. This
+document covers how the block is built to meet it: units, pipeline, memories,
+clocks, floorplan and power, and the sizes and margins that follow from them.
 
 Data flow
 =========
@@ -41,15 +42,31 @@ rotate over the eight banks and every bank sees an eighth of the writes and an
 eighth of the reads. Each slot records the full handle, the packet length and
 its state (free, filling or complete).
 
+The ingress checks the beat at the head of its skid buffer against the slot
+table and loads it into the bank write register at the next edge. The bank is
+written one edge later, and at that same edge an EOP beat marks its packet
+complete, from the registers that hold the open packet's slot and length. A
+beat that does not wait in the skid buffer is therefore in its bank two edges
+after its transfer, and so is the packet's completion.
+
 Candidates follow on ``pf_cand_*``. Each one names a packet handle, a rule ID
 and a window. Rule ID bits [9:8] select the engine that holds the rule, and the
 candidate queue keeps one ring of 16 entries per engine in a single 64x64
-two-port macro, so that a busy engine does not hold up the others. The dispatcher
-looks at the head of each ring. It retires candidates that need no engine
-(release-only and stale candidates, windows that start past the packet's end)
-and forms passes of the rest. A pass is 1 to ``SLOTS`` consecutive candidates
-of one complete packet for one engine, each with its window clipped to the
-packet length.
+two-port macro, so that a busy engine does not hold up the others. The
+dispatcher looks at the head of each ring. It retires candidates that need no
+engine (release-only and stale candidates, windows that start past the packet's
+end) and forms passes of the rest. A pass is 1 to ``SLOTS`` consecutive
+candidates of one complete packet for one engine, each with its window clipped
+to the packet length. A pass goes to its engine once it is full, once the next
+head of its ring belongs to another packet, or once the ring is empty.
+
+The dispatcher reads one ring head per cycle from the queue macro, taking the
+rings in rotation. The macro's data are registered one edge after the read, the
+slot table is checked against them in the next cycle and the result is
+registered, and the decision is taken in the cycle after that. A ring stays out
+of the rotation while its head is in this pipeline, so one ring is served at
+most every fourth cycle, and a head that waits for its packet is checked again
+four cycles later at the earliest.
 
 An engine runs a pass by reading the union of the pass's windows from the
 payload buffer, four bytes per cycle, and advancing every slot's state at once.
@@ -69,8 +86,8 @@ four-phase request and acknowledge bridge from ``hclk``.
      - job
    * - ``rve_ingress``
      - two-entry skid buffers on both pre-filter channels, slot table and
-       slot check, bank writes, packet length per slot, unanswered-candidate
-       counts
+       slot check, bank write register, packet length per slot, the handles
+       of SOP beats still in the skid buffer
    * - ``rve_payload_buffer``
      - eight bank macros, per-bank arbitration (the write first, then engine
        reads in rotation), crossbar onto four 128-bit read buses, a 4-entry
@@ -79,7 +96,7 @@ four-phase request and acknowledge bridge from ``hclk``.
      - one two-port 64x64 macro holding four rings of 16 entries
    * - ``rve_dispatch``
      - candidate checks at the ring heads, pass formation, retire verdicts,
-       slot release
+       open-candidate counts and slot release
    * - ``rve_engine`` (x4)
      - hardened partition, described below
    * - ``rve_collect``
@@ -94,17 +111,19 @@ four-phase request and acknowledge bridge from ``hclk``.
      - ``rve_sram_256x128``, ``rve_rf_64x64``, ``rve_clock_gate``,
        ``rve_sync``, ``rve_reset_sync``
 
-A slot is released once its packet's ``last`` candidate has been accepted and
-every candidate of the packet has been answered. The packet's count of
-unanswered candidates rises when a candidate is accepted from ``pf_cand_*``
-and falls when its verdict leaves on ``vd_*`` (or, for a release-only
-candidate, when the dispatcher retires it).
-Counting from acceptance matters. A packet whose candidates go to two engines
-can have its ``last`` candidate answered by an idle engine while an earlier
-candidate still waits in a busy engine's ring, and a count taken at dispatch
-would release the slot under it. Candidates accepted while their SOP beat is
-still in the skid buffer, waiting for the slot to come free, are counted for
-that waiting packet and wait at their ring head until it has the slot.
+A slot is released once the dispatcher has taken its packet's ``last``
+candidate and every candidate of the packet has been answered. The dispatcher
+keeps a count of open candidates per slot and per handle bit 4. It rises when
+a candidate is written into its ring and falls when the dispatcher retires the
+candidate (release-only, stale, or past the packet's end) or when the
+collector takes the engine's verdict for it into the ``vd`` register.
+Counting from the ring write matters. A packet whose candidates go to two
+engines can have its ``last`` candidate answered by an idle engine while an
+earlier candidate still waits in a busy engine's ring, and a count taken at
+dispatch would release the slot under it. Handle bit 4 keeps apart the
+packet that holds a slot and the next packet for that slot (handle + 16),
+whose SOP beat waits in the skid buffer. That packet's candidates are counted
+for it and wait at their ring head until it has the slot.
 
 The engine
 ==========
@@ -128,16 +147,16 @@ the state, much as the link transitions between sub-automata in A Hardware
 Acceleration Method for L7-filter on 100 Gbps Networks (section 3.1) resume
 inside the same multi-character input.
 
-A rule holds up to four contents of 1 to 16 bytes, 32 positions in all. A
-bound of 16 bytes per content, with a few contents per rule, is also what
-Fidas chose for its hardware string filter to balance speed against resources
-(Fidas, rule-matching section, S-filter). The gap between contents (Snort's distance and within) is
-not unrolled into states. It is held as intervals of allowed start offsets,
-compared with the current offset, in the same way as bounded repetition is
-kept in a loop counter with a lower and an upper limit (Fidas, rule-matching
-section, NFA engine). Unrolling repetition into a multi-byte automaton grows it
-quickly (A Hardware Acceleration Method for L7-filter on 100 Gbps Networks,
-section 2.2), which is why we hold the gaps in counters.
+A rule holds up to four contents of 1 to 16 bytes, 32 positions in all. A bound
+of 16 bytes per content, with a few contents per rule, is also what Fidas chose
+for its hardware string filter to balance speed against resources (Fidas,
+rule-matching section, S-filter). The gap between contents (Snort's distance
+and within) is not unrolled into states. It is held as intervals of allowed
+start offsets, compared with the current offset, in the same way as bounded
+repetition is kept in a loop counter with a lower and an upper limit (Fidas,
+rule-matching section, NFA engine). Unrolling repetition into a multi-byte
+automaton grows it quickly (A Hardware Acceleration Method for L7-filter on 100
+Gbps Networks, section 2.2), which is why we hold the gaps in counters.
 
 .. list-table:: Rule word (512 bits)
    :header-rows: 1
@@ -160,11 +179,12 @@ section 2.2), which is why we hold the gaps in counters.
    * - ``[511:475]``
      - zero
 
-The exact matching rules, including which earlier end a window counts from,
-are in ``doc/interface.rst``. Each payload byte fans out to every comparator of
-every slot, 128 per engine, so the lane registers are replicated per slot and
-placed by the slot they feed, as the register tree of the fan-out stage in An
-Efficient Logic-Reuse Deep Packet Filtering Technique (section 1.1).
+The exact matching rules, including which earlier end a window counts from, are
+in Grado-RVE ports and registers (section Matching). Each payload byte fans out
+to every comparator of every slot, 128 per engine, so the lane registers are
+replicated per slot and placed by the slot they feed, as the register tree of
+the fan-out stage in An Efficient Logic-Reuse Deep Packet Filtering Technique
+(section 1.1).
 
 .. list-table:: Engine units
    :header-rows: 1
@@ -173,8 +193,8 @@ Efficient Logic-Reuse Deep Packet Filtering Technique (section 1.1).
    * - module
      - job
    * - ``rve_engine_ctrl``
-     - running and next pass descriptors, rule fetch, beat requests, window
-       bounds, end of pass
+     - next pass's descriptors and their order by window end, rule fetch,
+       arming of the slots, rule port grant and readback
    * - four ``rve_sram_256x128``
      - rule store; a commit writes all four quarters in one burst that no
        fetch can split
@@ -183,21 +203,24 @@ Efficient Logic-Reuse Deep Packet Filtering Technique (section 1.1).
    * - ``rve_slot`` (x ``SLOTS``)
      - rule register, comparators, state, pending intervals, match detect
    * - ``rve_engine_verdict``
-     - verdict queue, one verdict per candidate in window-end order, age of
-       each verdict for the latency monitor
+     - verdict queue of 2 x ``SLOTS`` entries, one verdict per candidate in
+       window-end order, age of each verdict for the latency monitor
 
 Pass pipeline
 -------------
 
-The engine holds two pass descriptors, the running one and the next. It
-requests the beats of the union of the running pass's windows, up to three
-beats ahead of the lanes and never more than four requests outstanding. Once
-the running pass has requested its last beat it goes on with the next pass's
-beats, and every beat FIFO entry carries the pass it belongs to. A beat read
-takes about five cycles from the engine's request register (top request
-register, bank, crossbar register, engine pin register, FIFO), and a bank
-conflict adds at most four more (one write and three other engines). Three
-beats of read-ahead cover twelve lane cycles, so the lanes do not starve.
+While a pass runs, the engine collects the descriptors of the next one, one
+candidate per descriptor, and ranks them by window end. The running pass's
+windows sit in the slots. The lane feed requests the beats of the union of the
+running pass's windows into a four-entry beat FIFO, whose entries are taken
+when a beat is requested, so the engine is at most three beats ahead of the
+one in the lanes. Once the running pass has requested its last beat, the
+lane feed goes on with the next pass's beats, and every FIFO entry carries the
+groups that its own pass needs. A beat reaches the FIFO five edges after the
+engine's request register takes its address (top request queue, bank,
+crossbar register, engine pin register, FIFO), and a bank conflict adds at
+most four more (one write and three other engines). Three beats of read-ahead
+cover twelve lane cycles, so the lanes do not starve.
 
 Each beat is split into four groups of four bytes, one group per cycle. A
 group holds the packet-aligned bytes ``4g`` to ``4g+3``. Lanes outside a
@@ -213,15 +236,16 @@ take a group:
      - registered at that edge
    * - +0
      - lanes
-     - four payload bytes into each slot's lane registers, with lane valid
-       bits from the window bounds
+     - four payload bytes and their group number into each slot's lane
+       registers
    * - +1
      - compare
-     - 4 x 32 match bits per slot
+     - 4 x 32 match bits per slot, the lanes inside the window and the lanes
+       at which content 0 may start
    * - +2
      - state
-     - state vector after the four bytes, pending intervals, the lanes in
-       which the last content ended, overflow
+     - state vector after the four bytes, the lanes in which each content
+       ended, pending intervals, overflow
    * - +3
      - slot verdict
      - match detect and first-match offset; the verdict is formed once the
@@ -234,12 +258,16 @@ take a group:
      - ``vd_valid`` and ``vd_data`` at the block pin; the collector merges
        straight from the engine port registers
 
-When the running pass's last group has left the state stage, the engine reads
-the next pass's rules, one per cycle, all four macros of a rule in parallel.
-The next pass's first group reaches the lanes ``SLOTS`` + 3 cycles after the
-running pass's last group did. A rule commit is granted the rule port only
-between the fetch bursts of two passes, so every candidate of a pass sees one
-version of each rule.
+In the cycle after the running pass's last group enters the lanes, the engine
+starts to read the next pass's rules, one per cycle, all four macros of a rule
+in parallel. The macro controls come from registers, so the first word is
+read at the second edge, and each slot is armed at the edge after its word
+is read. The lane feed starts the next pass as the last slot is armed, so its
+first group reaches the lanes ``SLOTS`` + 3 cycles after the running pass's
+last group did (+6 at three slots). The running pass's last verdicts are
+registered at +3, the edge at which the first slot is armed for the next
+pass. A rule commit is granted the rule port only between the fetch bursts of
+two passes, so every candidate of a pass sees one version of each rule.
 
 A verdict waits in the engine's verdict queue when the collector does not take
 it. The engine starts a pass only when that queue has room for all the pass's
@@ -313,9 +341,9 @@ This is the sign-off convention, and it keeps the insertion delay of our own
 tree out of the pin-to-register budget. The chip's tree then has to deliver the
 edge to the neighbour's registers in step with our port registers, so the
 insertion delay from the ``clk`` pin to that mean arrival is stated per corner
-in ``doc/integration.rst``. Every port register sits next to its pin, so the
-port registers' spread around the mean stays within the skew bound that
-sign-off applies to them.
+in the Integration notes (section Clocks). Every port register sits next to its
+pin, so the port registers' spread around the mean stays within the skew bound
+that sign-off applies to them.
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low and asserted asynchronously. Each goes through its own
@@ -323,13 +351,18 @@ active low and asserted asynchronously. Each goes through its own
 and release on a clock edge. The two plain stages behind them align the
 assertion to the clock as well. We need that because every other register uses
 a synchronous reset (ASAP7 has no scan flip-flop with an asynchronous reset),
-and an assertion that arrives at an arbitrary time could land inside the
-set-up window of some registers and not others, leaving half of a rule or a
-pointer pair updated. The reset takes effect at the third clock edge after the
-reset pin falls and ends with the fourth edge after it rises. The clock must
-run throughout. The engines register the top's synchronized core reset once
-at their pin, so they enter and leave reset one cycle after the top. In test
-mode the synchronizers pass the pin straight through.
+and an assertion that arrives at an arbitrary time could land inside the set-up
+window of some registers and not others, leaving half of a rule or a pointer
+pair updated. The reset takes effect at the third clock edge after the reset
+pin falls and ends with the fourth edge after it rises. The clock must run
+throughout. The ready flip-flops at the pins take the output of the first plain
+stage instead, which leads by one edge at both ends. They are cleared at the
+second edge, so they are low at every edge at which the logic behind them is in
+reset, and they can rise at the fourth edge after release, so that the first
+transfer falls at the fifth. ``hreadyout`` and ``hresp`` go idle from the same
+early copy of the fabric reset. The engines register the top's synchronized
+core reset once at their pin, so they enter and leave reset one cycle after the
+top. In test mode the synchronizers pass the pin straight through.
 
 The block has two modes. In ``func`` both clocks run at speed with
 ``test_mode`` and ``scan_en`` low. In ``shift`` both clocks run at 10 ns with
@@ -342,12 +375,12 @@ core domain three and ``hclk`` one. The chains are stitched after placement.
 Floorplan
 =========
 
-The block is a 3:2 rectangle, estimated at 432 x 288 um until the first
-synthesis gives real cell areas. A spine 94 um tall runs west to east through
-the middle, with the ingress and candidate queue at its west end and the
-collector and AHB slave at its east end. The engines, about 206 x 92 um each,
-stand in two pairs north and south of the spine, 10 um apart within a pair and
-5 um from the block edge.
+The block is a 3:2 rectangle of 484.38 x 322.92 um, derived below from the
+engine's outline. A spine 125 um tall runs west to east through the middle,
+with the ingress and candidate queue at its west end and the collector and AHB
+slave at its east end. The engines, 232.2 x 93.96 um each, stand in two pairs
+north and south of the spine, 10 um apart within a pair and 5 um from the
+block edge.
 
 ::
 
@@ -364,19 +397,23 @@ stand in two pairs north and south of the spine, 10 um apart within a pair and
 
 ``u_engine0`` (north-west) is placed R0 with its ports on its south edge,
 ``u_engine1`` MY, ``u_engine2`` MX and ``u_engine3`` R180. Every engine's ports
-then face the spine and cluster towards the block's vertical centre line,
-where the crossbar meets them. In each engine the four rule
-macros stand at the outer end in facing pairs, with the comparator array
-between them and the port edge. The engine is laid out at 48% utilization
+then face the spine and cluster towards the block's vertical centre line, where
+the crossbar meets them. In each engine the four rule macros stand at the outer
+end, flush with the edge away from the ports. They form two facing pairs, each
+sharing a 10 um pin channel, and the pairs stand back to back. The comparator
+array lies between them and the port edge, and the rows under the macros carry
+cells along the whole port edge. The engine is laid out at 48% utilization
 (cell and macro area over core area, as placed and before fill), because the
 comparator array is limited by its wiring rather than its cells.
 
-The eight banks stand in two groups of four either side of the centre line,
-in facing pairs (MY and R0) so that each pair's pins share one routing
-channel. The 20 um gap between the groups lines up with the channels between
-the engines and carries the clock trunk and the south-edge signals into the
-spine. The read-bus registers of the crossbar sit by that gap. The candidate
-queue macro sits beside the ingress.
+The eight banks stand in a row across the middle of the spine, in two groups
+of four either side of the centre line. Each group is two facing pairs (MY
+and R0) whose pins share a 10 um routing channel, with the pairs back to back,
+86.88 um in all. The 20 um gap between the groups lines up with the channels
+between the engines and carries the clock trunk and the south-edge signals
+into the spine. The read-bus registers of the crossbar sit by that gap. The
+candidate queue macro stands 20 um from the west edge, beside the ingress,
+halfway up the spine.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -393,12 +430,13 @@ queue macro sits beside the ingress.
      - within the spine's span, M4 and M6, next to the ``vd`` registers
    * - ``h*``, clocks, resets, ``test_mode``, ``scan_*`` (137)
      - south
-     - grouped about the channel between ``u_engine2`` and ``u_engine3``,
-       M5 and M7, reaching it along the 5 um strip below the engines
-   * - engine ports (518 per engine)
+     - within 30 um either side of the centre line, about the channel
+       between ``u_engine2`` and ``u_engine3``, M3 and M5; the wires reach
+       the channel along the 5 um strip below the engines
+   * - engine ports (506 per engine)
      - edge facing the spine
-     - clustered towards the block's centre line, M3 and M5, spread over
-       about 50 um of the edge
+     - from 45% to 98% of the core width counted from the engine's outer
+       end, towards the block's centre line, M5, about 122 um of the edge
 
 Engines route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power only.
@@ -406,14 +444,16 @@ power only.
 Power grid
 ==========
 
-Supply enters from flip-chip bumps on a 50 um array over the whole block,
-VDD and VSS alternating, modelled as source points on the M9 straps under each
-bump. Over 432 x 288 um that is a 9 x 6 array, 27 bumps of each net. The top
-owns M8 (horizontal) and M9 (vertical), which meet every engine's M7 straps and
-the top's own M7 straps. An engine's grid has rails on M1 and M2, straps on M5
-and M6, and M7 straps as its supply pins. The engine's strap pitch is set from
-its own drop, because the comparator array sits directly under the straps that
-feed it.
+Supply enters from flip-chip bumps on a 50 um array over the whole block, VDD
+and VSS alternating, modelled as source points on the M9 straps under each
+bump. Over 484.38 x 322.92 um that is a 10 x 6 array, 30 bumps of each net,
+with the first row 25 um above the lower edge and the first column 26 um in
+from the west edge. The top owns M8 (horizontal) and M9 (vertical), 1.6 um
+straps at the bump pitch, one VDD and one VSS strap under each row and column
+of bumps. They meet every engine's M7 straps and the top's own M7 straps. An
+engine's grid has rails on M1 and M2, straps on M5 and M6, and M7 straps as its
+supply pins. The engine's strap pitch is set from its own drop, because the
+comparator array sits directly under the straps that feed it.
 
 Static IR drop may be at most 3% per rail at 1.25 times the peak-workload
 power. Static drop scales with current, so this is 2.4% at peak. The drops of
@@ -450,88 +490,117 @@ quarter of the time and a rule macro about one cycle in a hundred.
 Sizes and margins
 =================
 
-All figures in this section are derived estimates, and the figures measured
-from runs will replace them. The limits they are held to are the
-specification's limits, kept for sign-off in ``signoff/rve_top.limits.toml``
-and ``signoff/rve_engine.limits.toml``.
+The sizes in this section are as placed, and the rates and latencies are
+derived from the pipeline and checked against the testbench. The limits they
+are held to are the specification's limits, kept for sign-off in
+``signoff/rve_top.limits.toml`` and ``signoff/rve_engine.limits.toml``.
 
 Outline
 -------
 
-The engine's area follows from its macros and cells at 48% utilization. Four
-rule macros take 4 x 16.72 x 84 = 5,618 um². About 25,000 cells, of which
-roughly 5,000 are scan flip-flops (rule registers about 1,900, comparator
-outputs 512, beat FIFO 512, pin registers about 470, pending intervals about
-580, the rest state, descriptors and verdicts), take about 5,000 x 0.36 um²
-plus 20,000 x 0.08 um², or 3,400 um², and we allow 3,500 um² for the buffers
-that placement adds. That gives (5,618 + 3,500) / 0.48 = 19,000 um². The macros are 84 um tall, so with 4 um of halo above and below
-the engine is 92 um tall and 19,000 / 92 = 206 um wide.
+The engine's core is 340 rows (91.8 um) tall. The rule macros are 84 um tall
+and stand flush with its north edge, which leaves 7.8 um of rows under them
+for the cells along the port edge. The width follows from the synthesized
+netlist at 48% utilization. The four rule macros take 4 x 16.72 x 84 =
+5,618 um². The engine's cells, about 28,800 of which 5,645 are flip-flops,
+take about 4,100 um². The floorplan counts every flip-flop a quarter wider,
+for the scan flip-flop that replaces it, which makes about 4,517 um². So the
+core needs (5,618 + 4,517) / 0.48 = 21,115 um², and at 91.8 um it is 230.0 um
+wide, 230.04 um (4,260 sites) on the 54 nm site grid. A margin of 1.08 um on
+every side makes the engine 232.2 x 93.96 um.
 
-The spine is a bank's height plus 5 um either side, 94 um. The block is then
-5 + 92 + 94 + 92 + 5 = 288 um tall and 5 + 206 + 10 + 206 + 5 = 432 um wide,
-exactly 3:2. The spine holds eight banks (11,236 um²), the queue macro
-(234 um²) and about 13,000 top cells (about 1,600 um²) in 40,600 um², about
-32%, which leaves the room that the 128-bit buses need. Over the whole block,
-cells and macros take about 40% of the area.
+The block is two engines wide, with the 10 um channel between them and 5 um
+at each edge: 5 + 232.2 + 10 + 232.2 + 5 = 484.4 um, 484.38 um on the site
+grid. At 3:2 it is 322.93 um tall, 322.92 um on the 270 nm row grid. The two
+engine rows take 2 x (5 + 93.96) = 197.92 um of that, so the spine is 125 um
+tall. Its row of banks is 84 um tall, which leaves about 20 um above and below
+for the four 128-bit read buses and the wires to the engine ports. The spine
+(60,550 um²) holds eight banks (11,236 um²), the queue macro (234 um²) and
+the top's own logic, about 16,400 cells in about 2,500 um², so it is about 23%
+full. Over the whole block, cells and macros take about a third of the area.
 
 .. list-table:: Outline
    :header-rows: 1
    :widths: 40 30 30
 
    * - item
-     - estimate
+     - as placed
      - limit or plan
-   * - engine, cells and macros
-     - 9,100 um²
+   * - engine, cells and macros (flip-flops a quarter wider)
+     - 10,135 um²
      -
-   * - engine outline
-     - 206 x 92 um
+   * - engine core
+     - 230.04 x 91.8 um
      - 48% utilization
+   * - engine outline
+     - 232.2 x 93.96 um
+     -
    * - channel between the engines of a pair
      - 10 um
      - at most 12 um
-   * - block outline
-     - 432 x 288 um
-     - 3:2
-   * - instances
-     - 4 x 25,000 + 13,000 = 113,000
+   * - spine height
+     - 125 um
      -
+   * - block outline
+     - 484.38 x 322.92 um
+     - 3:2
+   * - instances, as synthesized
+     - 4 x 28,800 + 16,400, about 132,000
+     - estimated at 113,000
    * - SRAM macros
      - 8 + 16 + 1 = 25
      -
+   * - supply bumps
+     - 10 x 6, 30 of each net
+     - 50 um array
 
 Throughput and latency
 ----------------------
 
 A 1,500-byte window covers 375 groups. Read-ahead runs across the pass
 boundary, so consecutive passes on one engine are separated only by the rule
-fetch, and they start 374 + ``SLOTS`` + 3 cycles apart. Four busy engines then
-read 4 x 1,500 / 381 = 15.7 bytes per cycle at ``SLOTS`` = 4, which leaves
-about 1.6% for bank conflicts and dispatch gaps against the limit of 15.5.
-Each bank is busy about a quarter of the time (an eighth of the writes and an
-eighth of the reads).
+fetch, and they start 374 + ``SLOTS`` + 3 cycles apart, 380 at three slots.
+Four busy engines then read 4 x 1,500 / 380 = 15.79 bytes per cycle, which
+leaves about 1.8% for bank conflicts and dispatch gaps against the limit of
+15.5. Each bank is busy about a quarter of the time (an eighth of the writes
+and an eighth of the reads). The cycles that a packet spends in the ingress
+and the dispatcher after its EOP beat overlap the running pass, so they add
+nothing to the interval as long as the next pass is ready before the running
+one ends.
 
 A verdict reaches ``vd_*`` five edges after the lane registers take the group
 with its window's last byte. Verdicts whose windows end in the same group
-leave on consecutive cycles, the last at +4 + ``SLOTS``.
+leave on consecutive cycles, the last at +4 + ``SLOTS``, which is +7 at three
+slots.
 
-.. list-table:: Derived by rule slots per engine
+The testbench's workload run measures the same figures on back-to-back
+1,500-byte passes with every slot busy.
+
+.. list-table:: Throughput and latency by rule slots per engine
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 14 14 12 12
 
    * - figure
-     - ``SLOTS`` = 3
-     - 4 (planned)
+     - limit
+     - ``SLOTS`` = 3, derived
+     - 3, measured
+     - 4
      - 5
-   * - pass interval, 1,500 bytes (limit 383)
+   * - pass interval, 1,500 bytes (cycles)
+     - 383
+     - 380
      - 380
      - 381
      - 382
-   * - read bytes per cycle (limit 15.5)
+   * - read bytes per cycle
+     - 15.5
+     - 15.79
      - 15.79
      - 15.75
      - 15.71
-   * - latency of the last of ``SLOTS`` tied verdicts (limit 9)
+   * - latency of the last of ``SLOTS`` tied verdicts (cycles)
+     - 9
+     - 7
      - 7
      - 8
      - 9
@@ -539,8 +608,10 @@ leave on consecutive cycles, the last at +4 + ``SLOTS``.
 Top port budgets
 ----------------
 
-The budgets below count from the mean clock arrival at the port registers and
-leave the set-up uncertainty of 33 ps out of what the block may use.
+The budgets outside the block are set in Grado-RVE ports and registers
+(section Port timing). They count from the mean clock arrival at the port
+registers, and what is left inside must also hold the set-up uncertainty of
+33 ps.
 
 .. list-table:: Top port budgets (func)
    :header-rows: 1
@@ -558,20 +629,28 @@ leave the set-up uncertainty of 33 ps out of what the block may use.
    * - ``vd_*``
      - 0.500 ns
      - 0.578 ns
-     - ``vd_ready`` into its skid register, or the ``vd`` registers to their
-       pins
+     - ``vd_ready`` to the enables of the ``vd`` and skid registers, or the
+       ``vd`` registers to their pins
    * - ``h*``
      - 1.6 ns
      - 2.367 ns
      - AHB inputs into the slave's registers, or its registers to their pins
+   * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - 0.222 ns
+     - 0.856 ns
+     - ``scan_en`` to the buffer trees of the engines, scan ports held still
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - 0.8 ns
+     - 3.167 ns
+     - the ``hclk`` chain's first and last flip-flops
    * - all ports in ``shift``
      - 3.0 ns
      - 6.967 ns
      - scan ports to and from the first and last flip-flops of each chain
 
-The ingress has the tightest share. Its registers stand at the west pins and
-the bank write happens a full cycle later, so 0.356 ns holds only a buffer, a
-few microns of wire and a register's set-up.
+The ingress has the tightest share. Its skid registers stand at the west pins
+and the bank write register takes the beat a cycle later, so 0.356 ns holds
+only a buffer, a few microns of wire and a register's set-up.
 
 Engine partition port budgets
 -----------------------------
@@ -638,7 +717,7 @@ from the mean clock arrival at the engine's port registers, and the top
 balances its own registers to the engine's insertion delay, so a path between
 the two levels sees the same edge at both ends when it is timed flat.
 
-The engine's ``dsp_ready`` means that its next-descriptor register is empty.
+The engine's ``dsp_ready`` means that it holds no descriptor of a next pass.
 It comes from a flip-flop and is registered again at the top. The top sends a
 pass, one descriptor per cycle, only while it sees ``dsp_ready`` high, and
 after the last descriptor of a pass it ignores ``dsp_ready`` until the engine's
@@ -657,14 +736,15 @@ Risks
    * - four-lane state update with window gating in one cycle
      - written and timed first; lane ends feed later lanes through lookahead
        terms, not a ripple through the state
-   * - the last verdict of a five-slot pass leaves at exactly 9 cycles
+   * - the last of ``SLOTS`` tied verdicts leaves at 4 + ``SLOTS`` cycles, 7 at
+       three slots but exactly 9 at five
      - no stage is added between the lane registers and ``vd_*`` without
-       recounting the latency
+       recounting the latency, and ``SLOTS`` stays below 6
    * - each byte fans out to 128 comparators per engine
      - lane registers replicated per slot and placed by the slots
    * - the ingress has 0.356 ns to its first register and for the ready
        outputs
-     - registers at the west pins; the bank write a full cycle later
+     - registers at the west pins; the bank write register a cycle later
    * - four 128-bit read buses cross to the engines
      - registered at the crossbar and at the engine pin, over the bank gap
        and the engine edges
