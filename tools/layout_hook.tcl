@@ -13,5 +13,10 @@ switch -- $::env(STAGE) {
   cts { check_run -allow {STA-1556} {placement power_grid clocked} }
   route { check_run -allow {ANT-9700 DRT-9890 STA-1556} {placement power_grid routed clocked} }
   final { check_run -allow {ANT-9700 DRT-9890 STA-1556} {placement power_grid routed route_violations clocked} }
+  views {
+    # The top's crossing bounds are exceptions that a timing model cannot
+    # hold (LPN-0006); its view is the tighter for it.
+    check_run -allow {LPN-0006}
+  }
   default { check_run }
 }
