@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 BACKEND_SCRIPTS = flow/common.tcl flow/settings.tcl
 BACKEND_CORNERS = CORNERS="SS FF"
 
-.PHONY: cts route final gds signoff-engine signoff-top slack-engine slack-top \
+.PHONY: cts route final gds pictures handoff signoff signoff-engine signoff-top slack-engine slack-top \
   cts-engine route-engine final-engine gds-engine cts-top route-top final-top gds-top
 
 cts: cts-engine cts-top
@@ -72,15 +72,59 @@ $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py
 	  --lef $(CELL_LEFS) $(ENGINE)/rve_engine.lef --cells $(CELL_GDS) --block rve_engine=$(ENGINE)/final.gds \
 	  --allow-empty 'fake.*' --out $@ > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
-# Sign-off, one whole run at a time
+# Sign-off, one whole run at a time: the engine, then the top, then the
+# project's own checks on both routed levels. SIGNOFF_FLAGS can add --record.
+signoff:
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-top
+	$(MAKE) checks CHECK_STAGE=final
+
 signoff-engine: $(ENGINE)/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/rve_engine.toml --out build/signoff/rve_engine
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rve_engine.toml --out build/signoff/rve_engine
 
 signoff-top: $(TOP)/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/rve_top.toml --out build/signoff/rve_top
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rve_top.toml --out build/signoff/rve_top
 
 slack-engine: $(ENGINE)/final.def
 	signoff run -j $(SIGNOFF_JOBS) signoff/rve_engine.toml --only slack,electrical --out build/signoff/rve_engine.slack
 
 slack-top: $(TOP)/final.def
 	signoff run -j $(SIGNOFF_JOBS) signoff/rve_top.toml --only slack,electrical --out build/signoff/rve_top.slack
+
+# Layout pictures for the documents, drawn by OpenROAD from the final DEF
+pictures: doc/images/rve_engine.png doc/images/rve_top.png
+
+doc/images/rve_engine.png: $(ENGINE)/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=rve_engine BUILD_DIR=$(ENGINE) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ENGINE)/picture.log 2>&1 || (tail -20 $(ENGINE)/picture.log; exit 1)
+
+doc/images/rve_top.png: $(TOP)/final.def $(ENGINE)/rve_engine.lef flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=rve_top BUILD_DIR=$(TOP) ENGINE_LEF=$(ENGINE)/rve_engine.lef PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
+
+# Hand-off views for chip integration
+# The top's own views are written like the engine's, one corner a session.
+TOP_VIEWS = $(TOP)/rve_top.lef $(TOP)/rve_top_SS.lib $(TOP)/rve_top_TT.lib $(TOP)/rve_top_FF.lib
+HANDOFF = build/handoff
+
+$(TOP_VIEWS) &: $(TOP)/final.def flow/views.tcl flow/common.tcl $(ENGINE_VIEWS)
+	for corner in SS TT FF; do \
+	  $(TOP_ENV) CORNER=$$corner STAGE=views $(LAYOUT) flow/views.tcl \
+	    > $(TOP)/views_$$corner.log 2>&1 || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+	done
+
+handoff: $(TOP)/final.gds $(TOP_VIEWS) $(ENGINE_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP)/final.gds $(HANDOFF)/gds/rve_top.gds
+	cp $(TOP)/rve_top.lef $(ENGINE)/rve_engine.lef $(HANDOFF)/lef/
+	cp $(TOP)/rve_top_*.lib $(ENGINE)/rve_engine_*.lib $(HANDOFF)/lib/
+	cp $(TOP)/final.v $(HANDOFF)/netlist/rve_top.v
+	cp $(ENGINE)/final.v $(HANDOFF)/netlist/rve_engine.v
+	cp $(TOP)/final.spef $(HANDOFF)/spef/rve_top.spef
+	cp $(ENGINE)/final.spef $(HANDOFF)/spef/rve_engine.spef
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"

@@ -12,7 +12,7 @@ if {$::env(LEVEL) eq "rve_top"} {
 read_def $::env(BUILD_DIR)/final.def
 
 # The supply mesh hides the cells and signal wires.
-save_image -width 1600 \
+save_image -width 900 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)
