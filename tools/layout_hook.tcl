@@ -5,13 +5,15 @@
 # The kit's LEF has no antenna rules (ANT-9700) and density rules that the
 # router does not take on (DRT-9890); density is left to the deck after fill.
 # From the clock tree on, SS and FF are loaded together, and the closing
-# checks report on the first (STA-1556), which is SS.
+# checks report on the first (STA-1556), which is SS. In shift mode the
+# engines' scan enables are tied by case analysis (STA-3793).
 switch -- $::env(STAGE) {
   floorplan { check_run {power_grid} }
   place { check_run {placement power_grid} }
   check { check_run {placement} }
   cts { check_run -allow {STA-1556} {placement power_grid clocked} }
   route { check_run -allow {ANT-9700 DRT-9890 STA-1556} {placement power_grid routed clocked} }
+  eco { check_run -allow {ANT-9700 DRT-9890 STA-1556 STA-3793} {placement power_grid routed route_violations clocked} }
   final { check_run -allow {ANT-9700 DRT-9890 STA-1556} {placement power_grid routed route_violations clocked} }
   views {
     # The top's crossing bounds are exceptions that a timing model cannot
