@@ -1,5 +1,5 @@
-# Back end: clock tree, routing, fill and GDS for each level, the engine's
-# views from its routed database, and the sign-off runs.
+# Back end: clock tree, routing, an ECO round in each mode on the routed
+# database, fill and GDS for each level, and the sign-off runs.
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -33,8 +33,12 @@ $(ENGINE)/cts.stamp: $(ENGINE)/place.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
 $(ENGINE)/route.stamp: $(ENGINE)/cts.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
-$(ENGINE)/final.stamp: $(ENGINE)/route.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/route.odb flow/final.tcl flow/common.tcl $(ENGINE_SDC)
+$(ENGINE)/eco_func.stamp: $(ENGINE)/route.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/route.odb flow/eco.tcl flow/common.tcl $(ENGINE_SDC)
+$(ENGINE)/eco_shift.stamp: $(ENGINE)/eco_func.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/eco_func.odb flow/eco.tcl flow/common.tcl constraints/rve_engine.shift.sdc
+$(ENGINE)/final.stamp: $(ENGINE)/eco_shift.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/eco_shift.odb flow/final.tcl flow/common.tcl $(ENGINE_SDC)
 
 $(ENGINE)/cts.odb: $(ENGINE)/cts.stamp $(ENGINE)/place.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; exit 1)
@@ -42,7 +46,13 @@ $(ENGINE)/cts.odb: $(ENGINE)/cts.stamp $(ENGINE)/place.odb
 $(ENGINE)/route.odb: $(ENGINE)/route.stamp $(ENGINE)/cts.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=route $(LAYOUT) flow/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; exit 1)
 	@cat $(ENGINE)/grt.slack.rpt
-$(ENGINE)/final.def: $(ENGINE)/final.stamp $(ENGINE)/route.odb
+$(ENGINE)/eco_func.odb: $(ENGINE)/eco_func.stamp $(ENGINE)/route.odb
+	$(ENGINE_ENV) $(BACKEND_CORNERS) MODE=func ECO_FROM=route STAGE=eco $(LAYOUT) flow/eco.tcl > $(ENGINE)/eco_func.log 2>&1 || (tail -20 $(ENGINE)/eco_func.log; exit 1)
+	@head -4 $(ENGINE)/eco_func.slack.rpt
+$(ENGINE)/eco_shift.odb: $(ENGINE)/eco_shift.stamp $(ENGINE)/eco_func.odb
+	$(ENGINE_ENV) $(BACKEND_CORNERS) MODE=shift ECO_FROM=eco_func STAGE=eco $(LAYOUT) flow/eco.tcl > $(ENGINE)/eco_shift.log 2>&1 || (tail -20 $(ENGINE)/eco_shift.log; exit 1)
+	@head -4 $(ENGINE)/eco_shift.slack.rpt
+$(ENGINE)/final.def: $(ENGINE)/final.stamp $(ENGINE)/eco_shift.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(ENGINE)/final.log 2>&1 || (tail -20 $(ENGINE)/final.log; exit 1)
 	@cat $(ENGINE)/final.slack.rpt
 $(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
@@ -55,8 +65,12 @@ $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	@$(STAMP) $@ $(TOP)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/final.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+$(TOP)/eco_func.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+$(TOP)/eco_shift.stamp: $(TOP)/eco_func.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco_func.odb flow/eco.tcl flow/common.tcl constraints/rve_top.shift.sdc $(ENGINE_VIEWS)
+$(TOP)/final.stamp: $(TOP)/eco_shift.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco_shift.odb flow/final.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
@@ -64,7 +78,13 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=route $(LAYOUT) flow/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 	@cat $(TOP)/grt.slack.rpt
-$(TOP)/final.def: $(TOP)/final.stamp $(TOP)/route.odb
+$(TOP)/eco_func.odb: $(TOP)/eco_func.stamp $(TOP)/route.odb
+	$(TOP_ENV) $(BACKEND_CORNERS) MODE=func ECO_FROM=route STAGE=eco $(LAYOUT) flow/eco.tcl > $(TOP)/eco_func.log 2>&1 || (tail -20 $(TOP)/eco_func.log; exit 1)
+	@head -4 $(TOP)/eco_func.slack.rpt
+$(TOP)/eco_shift.odb: $(TOP)/eco_shift.stamp $(TOP)/eco_func.odb
+	$(TOP_ENV) $(BACKEND_CORNERS) MODE=shift ECO_FROM=eco_func STAGE=eco $(LAYOUT) flow/eco.tcl > $(TOP)/eco_shift.log 2>&1 || (tail -20 $(TOP)/eco_shift.log; exit 1)
+	@head -4 $(TOP)/eco_shift.slack.rpt
+$(TOP)/final.def: $(TOP)/final.stamp $(TOP)/eco_shift.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(TOP)/final.log 2>&1 || (tail -20 $(TOP)/final.log; exit 1)
 	@cat $(TOP)/final.slack.rpt
 $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py

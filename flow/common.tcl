@@ -67,11 +67,13 @@ foreach memory {fakeram_256x128 fakeregfile_64x64} {
 }
 
 # FLOW_SDC replaces the level's constraints, for the tests of the stage checks.
+# MODE picks the constraints of another mode, for the ECO stages.
 proc read_level_sdc {} {
   if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     read_sdc $::env(FLOW_SDC)
   } else {
-    read_sdc constraints/$::level.func.sdc
+    set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+    read_sdc constraints/$::level.$mode.sdc
   }
   source $::platform/setRC.tcl
 }

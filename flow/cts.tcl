@@ -154,7 +154,11 @@ estimate_parasitics -placement
 # scan_en reaches every scan flop and clock gate; a fanout limit here makes
 # repair build it a buffer tree.
 set_max_fanout 24 [get_ports scan_en]
-repair_design
+
+# Long nets are cut here, while they are cheap to buffer. This extraction
+# reads a long thin route far faster than sign-off does: one 300 um net from
+# an INVx1 read 126 ps of slew here and 728 ps at sign-off.
+repair_design -max_wire_length 100
 
 # Hold is repaired at SS and FF with a small margin, since a block's hold
 # reads a few picoseconds worse in flat timing than alone.

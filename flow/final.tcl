@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco_shift.odb
 set ::clock_tree_built 1
 read_level_sdc
 set block [ord::get_db_block]

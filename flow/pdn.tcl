@@ -31,14 +31,14 @@ if {$level eq "rve_engine"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 
   # M8 and M9 under the bump array
-  # Each bump column gets one VDD and one VSS strap on M9 under its pad, and
-  # M8 runs at the same pitch, so every bump feeds a strap of its own net.
-  set strap_pair [expr {$bump_pad / 4.0}]
-  set strap_offset [expr {$bump_pitch / 2.0 - $strap_pair}]
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {2 * $strap_pair - 1.6}] \
-    -pitch $bump_pitch -offset $strap_offset
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {2 * $strap_pair - 1.6}] \
-    -pitch $bump_pitch -offset $strap_offset
+  # M9 is thin and its straps are at most 2 um wide, so both nets alternate
+  # on a fine pitch. Every bump pad then covers straps of its own net, and the
+  # engines' M7 straps meet M8 every few microns.
+  set strap_spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}]
+  add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $strap_spacing \
+    -pitch $top_strap_pitch -offset $top_strap_offset
+  add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $strap_spacing \
+    -pitch $top_strap_pitch -offset $top_strap_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -60,9 +60,10 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
 # Supply bumps
-# One bump per array site, VDD and VSS in a checkerboard, each fed to the M9
-# strap of its own net under the pad. The list is written for sign-off's
-# power sources.
+# One bump per array site, VDD and VSS in a checkerboard. A bump feeds every
+# M9 strap of its own net under its pad, and each strap is fed at several
+# points along the pad, as the pad's metal would. The list is written for
+# sign-off's power sources.
 if {$level eq "rve_top"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -75,19 +76,21 @@ if {$level eq "rve_top"} {
       }
     }
   }
-  set vdd_columns [lsort -real -unique [dict get $straps VDD]]
-  set vss_columns [lsort -real -unique [dict get $straps VSS]]
   set die [$block getDieArea]
-  set rows [expr {int(([$die dy] / double($dbu)) / $bump_pitch)}]
-  set bumps {}
-  foreach vdd_x $vdd_columns vss_x $vss_columns column [lsearch -all $vdd_columns *] {
-    if {$vdd_x eq "" || $vss_x eq ""} continue
-    for {set row 0} {$row < $rows} {incr row} {
+  set die_width [expr {[$die dx] / double($dbu)}]
+  set die_height [expr {[$die dy] / double($dbu)}]
+  set half_pad [expr {$bump_pad / 2.0}]
+  set bumps {VDD {} VSS {}}
+  for {set column 0} {($column + 0.5) * $bump_pitch + $half_pad <= $die_width} {incr column} {
+    set x [expr {($column + 0.5) * $bump_pitch}]
+    for {set row 0} {($row + 0.5) * $bump_pitch + $half_pad <= $die_height} {incr row} {
       set y [expr {($row + 0.5) * $bump_pitch}]
-      if {($row + $column) % 2 == 0} {
-        dict lappend bumps VDD [format {["M9", %.3f, %.3f]} $vdd_x $y]
-      } else {
-        dict lappend bumps VSS [format {["M9", %.3f, %.3f]} $vss_x $y]
+      set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+      foreach strap_x [lsort -real -unique [dict get $straps $net_name]] {
+        if {abs($strap_x - $x) > $half_pad - $top_strap_width / 2.0} continue
+        foreach step {-6.0 -3.0 0.0 3.0 6.0} {
+          dict lappend bumps $net_name [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+        }
       }
     }
   }

@@ -30,8 +30,14 @@ if {$level eq "rve_engine"} {
 
 # Port buffers
 # Every switching port gets a buffer of its own, so that its flip-flop or
-# gate never sees the outside load directly.
+# gate never sees the outside load directly. Later repairs would remove some
+# of them for speed, so they are kept out of reach.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 estimate_parasitics -placement
 repair_design

@@ -32,8 +32,8 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # Repair on global routes
-# No repair_design here: on the top's global routes it buffered long nets
-# that broke no limit (10,900 buffers, 11,000 cells over the placed count).
+# No repair_design here: on the top's global routes it buffered some 7,000
+# nets that run over the engines and broke no limit.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

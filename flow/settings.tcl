@@ -18,6 +18,9 @@ set top_macro_halo 2.0
 set top_core_chains 3
 set top_fabric_chains 1
 
-# Supply bumps
+# Supply bumps and the top's M8/M9 straps
 set bump_pitch 50.0
 set bump_pad 16.0
+set top_strap_pitch 10.0
+set top_strap_width 1.6
+set top_strap_offset 1.7

@@ -1,0 +1,36 @@
+# ECO stage: repair on the routed database, timed on its extracted wires,
+# once for each mode
+
+source flow/common.tcl
+
+set mode $::env(MODE)
+read_db $build/$::env(ECO_FROM).odb
+set ::clock_tree_built 1
+read_level_sdc
+set block [ord::get_db_block]
+
+if {$level eq "rve_engine"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+set_dont_use {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7* *ICGx*DC*}
+
+# Sign-off read hold on the port paths up to 8 ps tighter than this
+# extraction does, so hold gets a margin of 10 ps here, as in the earlier
+# stages. Slew was mended on the global routes; here the router's own limit
+# repair would buffer some 3,000 nets that no sign-off limit asks for.
+repair_routed_timing -hold_margin 10 -setup_margin 5 -skip_design \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+check_wiring
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+report_worst_slack -max -digits 1 > $build/eco_$mode.slack.rpt
+report_tns -digits 1 >> $build/eco_$mode.slack.rpt
+report_worst_slack -min -digits 1 >> $build/eco_$mode.slack.rpt
+report_tns -min -digits 1 >> $build/eco_$mode.slack.rpt
+report_check_types -max_slew -max_capacitance -violators >> $build/eco_$mode.slack.rpt
+report_design_area >> $build/eco_$mode.slack.rpt
+report_checks -path_delay min -group_path_count 5 -format full -digits 1 > $build/eco_$mode.paths.rpt
+
+save_stage eco_$mode
