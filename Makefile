@@ -107,8 +107,8 @@ check-bumps: $(TOP)/floorplan.odb
 	cmp $(TOP)/bumps.toml signoff/rve_top.bumps.toml || { echo "bumps moved: run make bumps"; exit 1; }
 
 # Checks
-ENGINE_SIGNOFF_CHECKS ?= lock,design,bench
-TOP_SIGNOFF_CHECKS ?= lock,design,bench
+ENGINE_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+TOP_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run -j $(THREADS) signoff/rve_top.toml -D design_file=$(TOP_DESIGN) --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/rve_top.bench

@@ -71,7 +71,9 @@
       "+test=backpressure +seed=7",
       "+test=passes +seed=8",
       "+test=corner +seed=9",
-      "+test=intervals +seed=10 +sweep"
+      "+test=intervals +seed=10 +sweep",
+      "+test=cuts +seed=11 +sparse",
+      "+test=intervals +seed=21 +sparse +packets=300"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,13 +53,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=match +seed=2",
-      "+test=match +seed=3",
+      "+test=intervals +seed=3",
       "+test=ahb +seed=4",
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=6",
       "+test=backpressure +seed=7",
       "+test=passes +seed=8",
-      "+test=corner +seed=9"
+      "+test=corner +seed=9",
+      "+test=intervals +seed=10 +sweep",
+      "+test=cuts +seed=11 +sparse",
+      "+test=intervals +seed=21 +sparse +packets=300"
     ]
   },
   "spec": "doc/spec.rst",

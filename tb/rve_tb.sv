@@ -8,7 +8,7 @@ module rve_tb;
   import rve_tb_pkg::*;
 
   localparam int PACKETS = 400;
-  localparam int CANDIDATES = 3000;
+  localparam int CANDIDATES = 8000;
   localparam int RULES = 1024;
   localparam int VERSIONS = 8;
   localparam int HYPOTHESES = 64;
@@ -164,6 +164,7 @@ module rve_tb;
   int vd_stall_percent = 0;
   int vd_stall_left = 0;
   bit vd_hold = 0;
+  int sparse_rate = 8;
 
   // Packets
   payload_t packet_data [PACKETS];
@@ -284,8 +285,8 @@ module rve_tb;
     return (length + BEAT_BYTES - 1) / BEAT_BYTES;
   endfunction
 
-  // Background byte kinds: random, small alphabet, one byte repeated, the
-  // dense alphabet of the interval test
+  // Background byte kinds: random, small alphabet, one byte repeated, and
+  // the dense and sparse alphabets of the interval test
   function automatic int new_packet(int length, int background);
     int p;
     logic [7:0] fill;
@@ -309,6 +310,7 @@ module rve_tb;
         0: packet_data[p][i] = 8'(main_random.next());
         1: packet_data[p][i] = main_random.pattern_byte();
         3: packet_data[p][i] = main_random.dense_byte();
+        4: packet_data[p][i] = main_random.sparse_byte(sparse_rate);
         default: packet_data[p][i] = fill;
       endcase
     end
@@ -767,6 +769,7 @@ module rve_tb;
     if (!core_started) begin
       if (sampled_rst_n !== 1'b1 && edges_since_fall == RESET_ENTRY) begin
         core_started = 1;
+        $asserton;
         core_reset_begins();
         restart_order();
       end
@@ -890,6 +893,12 @@ module rve_tb;
     if (!finishing) begin
       core_edge();
     end
+  end
+
+  // The design's own assertions hold only once the reset has acted, since
+  // gate-level runs start the registers at random
+  initial begin
+    $assertoff;
   end
 
   initial begin
@@ -1128,14 +1137,15 @@ module rve_tb;
   endtask
 
   // A random rule in each of the given engines, loaded over AHB
-  task automatic make_rule(int rule, bit shuffle = 0, bit dense = 0);
+  // Rule kinds: random, dense and sparse
+  task automatic make_rule(int rule, bit shuffle = 0, int kind = 0);
     content_t contents [CONTENTS];
     int count;
-    if (dense) begin
-      main_random.dense_contents(contents, count);
-    end else begin
-      main_random.random_contents(contents, count);
-    end
+    case (kind)
+      1: main_random.dense_contents(contents, count);
+      2: main_random.sparse_contents(contents, count);
+      default: main_random.random_contents(contents, count);
+    endcase
     rule_contents[rule] = contents;
     rule_count[rule] = count;
     load_rule(rule, compile_rule(contents, count, 1), shuffle);
@@ -1158,14 +1168,14 @@ module rve_tb;
     return index;
   endfunction
 
-  task automatic add_engine_rule(int e, bit dense = 0);
+  task automatic add_engine_rule(int e, int kind = 0);
     int rule;
     bit shuffle;
     rule = e * 256 + free_index(e);
     engine_rules[e][engine_rule_count[e]] = rule;
     engine_rule_count[e]++;
     shuffle = main_random.chance(25);
-    make_rule(rule, shuffle, dense);
+    make_rule(rule, shuffle, kind);
   endtask
 
   task automatic setup_rules(int per_engine);
@@ -1404,6 +1414,7 @@ module rve_tb;
       "passes": test_passes();
       "corner": test_corner();
       "intervals": test_intervals();
+      "cuts": test_cuts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -240,6 +240,70 @@ package rve_tb_pkg;
       end
     endfunction
 
+    // Mostly dots, with the single letters that sparse rules are made of;
+    // a comes at the given rate in percent, b at half and c at a quarter
+    function logic [7:0] sparse_byte(int rate);
+      int draw;
+      draw = below(400);
+      if (draw < 4 * rate) begin
+        return 8'h61;
+      end else if (draw < 6 * rate) begin
+        return 8'h62;
+      end else if (draw < 7 * rate) begin
+        return 8'h63;
+      end
+      return 8'h2E;
+    endfunction
+
+    // Rules of one-letter contents with gaps of a few groups, so that ends
+    // of one content fall into every lane while the two entries of the next
+    // are still pending. Few of them overflow, so the verdict shows where
+    // the intervals open.
+    function void sparse_contents(output content_t contents [CONTENTS], output int count);
+      count = between(2, CONTENTS);
+      for (int k = 0; k < CONTENTS; k++) begin
+        contents[k].length = (k < count) ? 1 : 0;
+        contents[k].distance = 0;
+        contents[k].within_limit = 0;
+        for (int j = 0; j < 16; j++) begin
+          contents[k].bytes[j] = 8'h00;
+          contents[k].fold[j] = 0;
+          contents[k].wild[j] = 0;
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        if (k > 0 && chance(20)) begin
+          contents[k].length = 2;
+        end
+        for (int j = 0; j < contents[k].length; j++) begin
+          contents[k].bytes[j] = (k == 0) ? 8'h61 : 8'h61 + 8'(below(3));
+        end
+        if (k == 0) begin
+          contents[k].distance = 0;
+          contents[k].within_limit = chance(80) ? 2047 : between(8, 60);
+          continue;
+        end
+        case (below(8))
+          0: begin
+            contents[k].distance = between(0, 2);
+            contents[k].within_limit = contents[k].distance + between(0, 3);
+          end
+          1, 2: begin
+            contents[k].distance = between(3, 14);
+            contents[k].within_limit = contents[k].distance + between(0, 1);
+          end
+          3, 4: begin
+            contents[k].distance = between(8, 30);
+            contents[k].within_limit = contents[k].distance + between(6, 20);
+          end
+          default: begin
+            contents[k].distance = between(3, 24);
+            contents[k].within_limit = contents[k].distance + between(2, 10);
+          end
+        endcase
+      end
+    endfunction
+
   endclass
 
   // One content of fixed text, for directed cases

@@ -1129,19 +1129,19 @@
   //--------------------------------------------------------------------
   // Pending intervals under dense traffic
 
-  // Up to SLOTS candidates per engine over the dense alphabet, with window
-  // ends in every lane, ends shared within a pass and short windows that
-  // finish before longer ones of the same pass
-  function automatic void dense_packet(int length);
+  // Up to SLOTS candidates per engine over the dense or sparse alphabet,
+  // with window ends in every lane, ends shared within a pass and short
+  // windows that finish before longer ones of the same pass
+  function automatic void dense_packet(int length, bit sparse);
     int p;
     int picked [32];
     int added;
-    p = new_packet(length, 3);
+    p = new_packet(length, sparse ? 4 : 3);
     added = 0;
     for (int e = 0; e < ENGINES; e++) begin
       int count;
       int last_stop;
-      count = main_random.below(SLOTS + 1);
+      count = (sparse && main_random.chance(70)) ? SLOTS : main_random.below(SLOTS + 1);
       pick_rules(e, count, picked);
       last_stop = length;
       for (int n = 0; n < count; n++) begin
@@ -1186,20 +1186,42 @@
     send_packet(p);
   endfunction
 
-  task automatic test_intervals();
-    int packets;
-    int undecided_before;
-    int matches_before;
-    packets = 110;
-    if ($value$plusargs("packets=%d", packets)) begin
+  // Segments of 32 bytes, each a short history of ends in a few lanes of
+  // its first groups and later bytes that probe the intervals they left.
+  // Every window holds one segment, so each verdict shows one history.
+  function automatic void probe_packet();
+    int p;
+    int picked [32];
+    int segments;
+    int shift;
+    segments = ENGINES * SLOTS;
+    p = new_packet(32 * segments + main_random.below(16), 2);
+    for (int n = 0; n < segments; n++) begin
+      for (int i = 32 * n; i < 32 * n + 32; i++) begin
+        int rate;
+        rate = (i - 32 * n < 4) ? 40 : (i - 32 * n < 12) ? 18 : 3;
+        packet_data[p][i] = main_random.chance(rate) ? "a" : main_random.sparse_byte(sparse_rate);
+      end
     end
-    cycle_limit = 120000;
-    beat_gap_percent = 5;
-    cand_gap_percent = 5;
-    vd_ready_percent = 95;
+    for (int i = 32 * segments; i < MAX_PACKET_BYTES; i++) begin
+      packet_data[p][i] = ".";
+    end
+    shift = main_random.below(segments);
+    for (int e = 0; e < ENGINES; e++) begin
+      pick_rules(e, SLOTS, picked);
+      for (int s = 0; s < SLOTS; s++) begin
+        int segment;
+        segment = (SLOTS * e + s + shift) % segments;
+        void'(add_candidate(p, picked[s], 32 * segment + main_random.below(2), 32, e == ENGINES - 1 && s == SLOTS - 1));
+      end
+    end
+    send_packet(p);
+  endfunction
+
+  task automatic interval_traffic(int packets, bit sparse);
     for (int e = 0; e < ENGINES; e++) begin
       while (engine_rule_count[e] < 2 * SLOTS) begin
-        add_engine_rule(e, 1);
+        add_engine_rule(e, sparse ? 2 : 1);
       end
     end
     if ($test$plusargs("sweep")) begin
@@ -1207,10 +1229,28 @@
       packets /= 2;
     end
     for (int n = 0; n < packets; n++) begin
-      dense_packet(main_random.between(24, 260));
+      if (sparse && n % 2 == 1) begin
+        probe_packet();
+      end else begin
+        dense_packet(main_random.between(24, 260), sparse);
+      end
     end
-    wait_idle(100000, "dense traffic");
-    check_counters("dense traffic");
+    wait_idle(100000, "interval traffic");
+    check_counters("interval traffic");
+  endtask
+
+  task automatic test_intervals();
+    int packets;
+    packets = 110;
+    if ($value$plusargs("packets=%d", packets)) begin
+    end
+    if ($value$plusargs("rate=%d", sparse_rate)) begin
+    end
+    cycle_limit = 120000;
+    beat_gap_percent = 5;
+    cand_gap_percent = 5;
+    vd_ready_percent = 95;
+    interval_traffic(packets, $test$plusargs("sparse"));
   endtask
 
   //--------------------------------------------------------------------
@@ -1390,5 +1430,152 @@
         end
         send_packet(p);
       end
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // Window bounds against the last content's end
+
+  // Contents of 1 to 16 positions over the first last + 1 bytes of text,
+  // adjacent to each other, cut at random points
+  function automatic int cut_contents(string text, int last, output content_t contents [CONTENTS]);
+    int lengths [CONTENTS];
+    int count;
+    int fewest;
+    int most;
+    int left;
+    int position;
+    fewest = (last + 16) / 16;
+    most = (last + 1 < CONTENTS) ? last + 1 : CONTENTS;
+    count = main_random.between(fewest, most);
+    for (int k = 0; k < CONTENTS; k++) begin
+      lengths[k] = (k < count) ? 1 : 0;
+    end
+    left = last + 1 - count;
+    while (left > 0) begin
+      int k;
+      k = main_random.below(count);
+      if (lengths[k] < 16) begin
+        lengths[k]++;
+        left--;
+      end
+    end
+    position = 0;
+    for (int k = 0; k < CONTENTS; k++) begin
+      if (k < count) begin
+        contents[k] = text_content(text.substr(position, position + lengths[k] - 1), 0, (k == 0) ? 2047 : 0, 0);
+        position += lengths[k];
+      end else begin
+        contents[k] = text_content("", 0, 0, 0);
+      end
+    end
+    return count;
+  endfunction
+
+  // A rule at one index of every engine. Only the staging words that differ
+  // from the rule read back first are written, so a family of rules that
+  // share most of their word loads quickly.
+  task automatic variant_everywhere(int index, content_t contents [CONTENTS], int count, int from);
+    rule_word_t word;
+    rule_word_t earlier;
+    word = compile_rule(contents, count, 1);
+    earlier = current_rule(from);
+    ahb_write(REG_READBACK, 32'(from));
+    for (int n = 0; n < 16; n++) begin
+      if (word[32 * n +: 32] !== earlier[32 * n +: 32]) begin
+        ahb_write(REG_STAGE + 4 * n, word[32 * n +: 32]);
+      end
+      stage_model[n] = word[32 * n +: 32];
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      rule_contents[e * 256 + index] = contents;
+      rule_count[e * 256 + index] = count;
+      if (e > 0) begin
+        ahb_write(REG_READBACK, 32'(index));
+      end
+      version_begins(e * 256 + index, word);
+      ahb_write(REG_COMMIT, 32'(e * 256 + index));
+      version_ends(e * 256 + index);
+    end
+  endtask
+
+  // Four copies of the text, one at each lane alignment. Every slot of
+  // every engine gets windows that stop one or two bytes short of its rule's
+  // end, start one or two bytes after its first byte, or hold it whole, so
+  // the lanes just outside a window are seen to be masked. The slots of a
+  // pass run rules of different lengths, because verdicts are told apart
+  // by handle and rule alone.
+  function automatic void cut_packet(string text, int indices [POSITIONS], int variant, int turn);
+    int p;
+    int copies [LANES];
+    p = new_packet(800, 2);
+    for (int i = 0; i < MAX_PACKET_BYTES; i++) begin
+      packet_data[p][i] = ".";
+    end
+    for (int t = 0; t < LANES; t++) begin
+      copies[t] = 4 + 41 * t;
+      place_text(p, copies[t], text);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int t = 0; t < LANES; t++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          int last;
+          int start;
+          int stop;
+          last = (variant + 11 * s) % POSITIONS;
+          case ((s + t + e + turn) % 3)
+            0: begin
+              start = copies[t] - main_random.below(4);
+              stop = copies[t] + last + 1 - main_random.between(1, (last > 0) ? 2 : 1);
+            end
+            1: begin
+              start = copies[t] + main_random.between(1, (last > 0) ? 2 : 1);
+              stop = copies[t] + last + 1 + main_random.below(5);
+            end
+            default: begin
+              start = copies[t] - main_random.below(4);
+              stop = copies[t] + last + 1 + main_random.below(5);
+            end
+          endcase
+          if (stop <= start) begin
+            stop = start + 1;
+          end
+          void'(add_candidate(p, e * 256 + indices[last], start, stop - start,
+                              e == ENGINES - 1 && t == LANES - 1 && s == SLOTS - 1));
+        end
+      end
+    end
+    send_packet(p);
+  endfunction
+
+  task automatic test_cuts();
+    content_t contents [CONTENTS];
+    string text;
+    int count;
+    int indices [POSITIONS];
+    cycle_limit = 120000;
+    vd_ready_percent = 95;
+    text = "kqXv3zHjwTbN7yRgMpLd0sFcAe2uYiOx";
+    for (int last = 0; last < POSITIONS; last++) begin
+      count = cut_contents(text, last, contents);
+      if (last == 0) begin
+        text_rule_everywhere(indices[last], contents, count);
+      end else begin
+        indices[last] = free_common_index();
+        variant_everywhere(indices[last], contents, count, indices[last - 1]);
+      end
+    end
+    for (int variant = 0; variant < POSITIONS; variant++) begin
+      for (int turn = 0; turn < 3; turn++) begin
+        cut_packet(text, indices, variant, turn);
+      end
+    end
+    wait_idle(60000, "window cuts");
+    check_counters("window cuts");
+
+    // Then sparse interval traffic on a random stream of its own
+    if ($test$plusargs("sparse")) begin
+      cycle_limit = 200000;
+      interval_traffic(250, 1);
     end
   endtask
