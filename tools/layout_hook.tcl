@@ -22,3 +22,24 @@ switch -- $::env(STAGE) {
   }
   default { check_run }
 }
+
+# Steps that the flow's stages call by these names, done with laypnr's own
+# commands. Another tool set gives its own versions here.
+
+# Tracks on the cells' grid
+proc align_routing_tracks {} {
+  align_tracks
+}
+
+# Opens, shorts and dangling wires of the routed design
+proc check_routed_wiring {} {
+  check_wiring
+}
+
+# Repair on extracted routed wires, rerouting what it changes. Limit repair
+# is off: it buffers thousands of nets for the router's own crosstalk
+# estimate over the engines, which no sign-off limit asks for.
+proc repair_on_routed_wires {hold_margin setup_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -skip_design \
+    -extract_args [list -ext_model_file $rules]
+}
