@@ -18,11 +18,9 @@ set_dont_use {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7* *ICGx*DC*}
 
 # Sign-off read hold on the port paths up to 8 ps tighter than this
 # extraction does, so hold gets a margin of 10 ps here, as in the earlier
-# stages. Slew was mended on the global routes; here the router's own limit
-# repair would buffer some 3,000 nets that no sign-off limit asks for.
-repair_routed_timing -hold_margin 10 -setup_margin 5 -skip_design \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-check_wiring
+# stages. Slew was mended before routing.
+repair_on_routed_wires 10 5 $platform/rcx_patterns.rules
+check_routed_wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 report_worst_slack -max -digits 1 > $build/eco_$mode.slack.rpt

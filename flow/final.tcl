@@ -24,7 +24,7 @@ check_placement -verbose
 # Checks
 check_antennas
 detailed_route -check_only -output_drc $build/final.drc.rpt
-check_wiring
+check_routed_wiring
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -18,7 +18,7 @@ set rows [expr {round($engine_core_height / $row_height)}]
 set sites [expr {int(ceil($area / $engine_utilization / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $engine_core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 puts "engine core: [expr {$sites * $site_width}] x [expr {$rows * $row_height}] um for $area um2 of cells and macros"
 
 set core [$block getCoreArea]

@@ -18,7 +18,7 @@ set spine_top [expr {$die_height - $top_edge_margin - $engine_height}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 puts "top die: $die_width x $die_height um, spine [expr {$spine_top - $spine_bottom}] um tall"
 
 # Standard cells live in the spine only; the grid still covers the die.

@@ -59,6 +59,6 @@ check_antennas
 
 # Detailed route
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
-check_wiring
+check_routed_wiring
 
 save_stage route
