@@ -56,6 +56,12 @@ if {$level eq "rve_engine"} {
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_64x64} \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+if {$level eq "rve_top"} {
+  # The payload banks and the queue draw their power through thin M4 rails.
+  # Straps on a fine pitch over them shorten the way to the mesh.
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid memories -layers {M5 M6}
+}
 
 pdngen
 
