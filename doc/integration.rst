@@ -3,7 +3,7 @@ Integration notes
 ==================
 
 Grado-RVE is delivered as one hard block, ``rve_top``, with its four engine
-partitions already merged in. It is 484.38 x 322.92 um, takes packets and
+partitions already merged in. It is 484.272 x 322.92 um, takes packets and
 candidates from the pre-filter on its west edge, sends verdicts on its east
 edge and has its AHB-Lite, clock, reset and scan pins on its south edge, within
 30 um of its centre line. Power comes from flip-chip bumps straight above it.
@@ -119,11 +119,13 @@ chip's test plan.
 Power
 =====
 
-The block has one VDD and one VSS. Its supply pins are its M9 straps, and the
-flip-chip bumps stand over the whole block on a 50 um array, VDD and VSS
-alternating. The array is 10 x 6 bumps at 50 um steps, with the first row
-25 um above the block's lower edge and the first column 26 um from its west
-edge, 30 of each net. The block owns M8 and M9 for power only, and no chip
+The block has one VDD and one VSS. Its supply pins are its M9 straps, 1.6 um
+wide with the two nets alternating every 5 um, and the flip-chip bumps stand
+over the whole block on a 50 um array, VDD and VSS in a checkerboard. The
+array is 10 x 6 bumps, with the centre of the first row 25 um above the
+block's lower edge and of the first column 25 um from its west edge, 30 of
+each net. Each bump's 16 um pad must join every strap of its own net under
+it (``signoff/rve_top.bumps.toml`` lists the points for the drop analysis). The block owns M8 and M9 for power only, and no chip
 signal may route over it on those layers. Signals route on M1 to M7 inside
 the block.
 

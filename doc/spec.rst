@@ -375,10 +375,10 @@ core domain three and ``hclk`` one. The chains are stitched after placement.
 Floorplan
 =========
 
-The block is a 3:2 rectangle of 484.38 x 322.92 um, derived below from the
+The block is a 3:2 rectangle of 484.272 x 322.92 um, derived below from the
 engine's outline. A spine 125 um tall runs west to east through the middle,
 with the ingress and candidate queue at its west end and the collector and AHB
-slave at its east end. The engines, 232.2 x 93.96 um each, stand in two pairs
+slave at its east end. The engines, 232.146 x 93.96 um each, stand in two pairs
 north and south of the spine, 10 um apart within a pair and 5 um from the
 block edge.
 
@@ -446,12 +446,17 @@ Power grid
 
 Supply enters from flip-chip bumps on a 50 um array over the whole block, VDD
 and VSS alternating, modelled as source points on the M9 straps under each
-bump. Over 484.38 x 322.92 um that is a 10 x 6 array, 30 bumps of each net,
-with the first row 25 um above the lower edge and the first column 26 um in
-from the west edge. The top owns M8 (horizontal) and M9 (vertical), 1.6 um
-straps at the bump pitch, one VDD and one VSS strap under each row and column
-of bumps. They meet every engine's M7 straps and the top's own M7 straps. An
-engine's grid has rails on M1 and M2, straps on M5 and M6, and M7 straps as its
+bump. Over 484.272 x 322.92 um that is a 10 x 6 array, 30 bumps of each net,
+with the first row and the first column 25 um in from the lower and west
+edges. M9 is thin (about 0.4 ohm a square) and its straps may be at most
+2 um wide, so the top owns M8 (horizontal) and M9 (vertical) as 1.6 um straps
+with VDD and VSS alternating every 5 um. Each 16 um bump pad covers at least
+one strap of its own net, and it is modelled as five source points along
+each such strap, 150 points a net. The M8 straps meet every engine's M7
+straps every 10 um, and the top's own M7 straps. The SRAMs draw their power
+through thin M4 rails, so the top straps them on M5 at a 1.08 um pitch, five
+times the core's. An engine's grid has rails on M1 and M2, straps on M5 and
+M6, and M7 straps as its
 supply pins. The engine's strap pitch is set from its own drop, because the
 comparator array sits directly under the straps that feed it.
 
@@ -504,14 +509,14 @@ for the cells along the port edge. The width follows from the synthesized
 netlist at 48% utilization. The four rule macros take 4 x 16.72 x 84 =
 5,618 um². The engine's cells, about 28,800 of which 5,645 are flip-flops,
 take about 4,100 um². The floorplan counts every flip-flop a quarter wider,
-for the scan flip-flop that replaces it, which makes about 4,517 um². So the
-core needs (5,618 + 4,517) / 0.48 = 21,115 um², and at 91.8 um it is 230.0 um
-wide, 230.04 um (4,260 sites) on the 54 nm site grid. A margin of 1.08 um on
-every side makes the engine 232.2 x 93.96 um.
+for the scan flip-flop that replaces it, which makes about 4,515 um². So the
+core needs (5,618 + 4,515) / 0.48 = 21,110 um², and at 91.8 um it is 229.96 um
+wide, 229.986 um (4,259 sites) on the 54 nm site grid. A margin of 1.08 um on
+every side makes the engine 232.146 x 93.96 um.
 
 The block is two engines wide, with the 10 um channel between them and 5 um
-at each edge: 5 + 232.2 + 10 + 232.2 + 5 = 484.4 um, 484.38 um on the site
-grid. At 3:2 it is 322.93 um tall, 322.92 um on the 270 nm row grid. The two
+at each edge: 5 + 232.146 + 10 + 232.146 + 5 = 484.29 um, 484.272 um on the
+site grid. At 3:2 it is 322.85 um tall, 322.92 um on the 270 nm row grid. The two
 engine rows take 2 x (5 + 93.96) = 197.92 um of that, so the spine is 125 um
 tall. Its row of banks is 84 um tall, which leaves about 20 um above and below
 for the four 128-bit read buses and the wires to the engine ports. The spine
@@ -527,13 +532,13 @@ full. Over the whole block, cells and macros take about a third of the area.
      - as placed
      - limit or plan
    * - engine, cells and macros (flip-flops a quarter wider)
-     - 10,135 um²
+     - 10,133 um²
      -
    * - engine core
-     - 230.04 x 91.8 um
+     - 229.986 x 91.8 um
      - 48% utilization
    * - engine outline
-     - 232.2 x 93.96 um
+     - 232.146 x 93.96 um
      -
    * - channel between the engines of a pair
      - 10 um
@@ -542,7 +547,7 @@ full. Over the whole block, cells and macros take about a third of the area.
      - 125 um
      -
    * - block outline
-     - 484.38 x 322.92 um
+     - 484.272 x 322.92 um
      - 3:2
    * - instances, as synthesized
      - 4 x 28,800 + 16,400, about 132,000
