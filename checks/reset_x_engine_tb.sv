@@ -33,7 +33,6 @@ module reset_x_engine_tb;
     .dsp_ready     (dsp_ready),
     .dsp_end       (1'bx),
     .dsp_handle    ('x),
-    .dsp_length    ('x),
     .dsp_rule      ('x),
     .dsp_start     ('x),
     .dsp_stop      ('x),

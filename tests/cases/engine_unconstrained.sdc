@@ -15,7 +15,7 @@ set outside [at_mean_arrival clk]
 # Registered ports
 # Both sides register these next to the pins, so 60% of the period goes to
 # the top's wires across the channel and 40% to the engine's side.
-set registered_inputs [get_ports {rst_n dsp_valid dsp_end dsp_handle* dsp_length* dsp_rule* dsp_start* dsp_stop*
+set registered_inputs [get_ports {rst_n dsp_valid dsp_end dsp_handle* dsp_rule* dsp_start* dsp_stop*
   pbr_rsp_* rld_req rld_valid rld_write rld_rule* rld_quarter* rld_wdata* scan_en}]
 set registered_outputs [get_ports {dsp_ready pbr_req_* rld_gnt rld_rvalid rld_rdata*}]
 set_input_delay {*}$outside -max 667 $registered_inputs
