@@ -45,16 +45,17 @@ our port registers see the same edge.
      - TT, 0.7 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``clk``
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 442 ps
+     - 329 ps
+     - 265 ps
    * - ``hclk``
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 132 ps
+     - 99 ps
+     - 81 ps
 
-These figures come from the built clock tree of the routed block and are
-entered here from its sign-off timing report.
+These figures are the mean clock arrivals at the port registers that the
+sign-off run of the routed block (S4 in the run table) reported, with the
+block's clock pins driven by a BUFx4.
 
 Port budgets
 ============
@@ -177,22 +178,27 @@ Hand-off views
    * - Liberty
      - timing models of the block and of the engine, one per corner (SS, TT
        and FF), written from the routed and extracted layout without a
-       driver cell on the clock pins
+       driver cell on the clock pins; the block's model leaves out the
+       bounds on its clock-domain crossings, which makes it tighter than the
+       block
    * - netlist
      - the final Verilog netlist, top and engine
    * - SPEF
-     - parasitics per corner, top and engine
+     - the flow's extraction of the top and of the engine; one set of RC
+       rules serves every corner of ASAP7
    * - SDC
      - constraints for ``func`` and ``shift``, with port delays counted from
        the mean clock arrival at the port registers
-   * - IR maps
-     - static drop per rail for each level and flat, with the switching
-       activity of the peak-workload run that they used
 
-Not yet signed off
-==================
+``SHA256SUMS`` in the same folder lists every file. The drop maps of each
+level stay with the sign-off runs (``build/signoff/*/ir``), since they are
+large and are rebuilt with every run.
 
-No full sign-off run has been made at this revision. Until one passes at
-every level, each miss is listed in ``signoff/pending`` with its best figure
-and cause, and the insertion delays above stay open. The SRAM power figures
-remain estimates whatever the sign-off result.
+Sign-off state
+==============
+
+The last whole sign-off run of each level passed every check, and the
+project's own checks passed on those runs. The block is not yet declared
+signed off, because those runs were made level by level and not by one
+rebuild from a clean checkout. The README lists what remains open. The SRAM
+power figures remain estimates whatever the sign-off result.
