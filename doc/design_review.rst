@@ -7,8 +7,10 @@ its budgets (R1 to R8), and the revised plan was reviewed again in the same
 way (S1 to S6). Each row gives the failing case, its severity, the fix now in
 the RTL and the specification or the reason for none, and the testbench run or
 check that covers it. Runs are named by their ``test`` argument. With the RTL
-and testbench as they stand, all ten testbench runs pass. The sign-off checks
-named in S4 and S6 have not been run yet.
+and testbench as they stand, all twelve testbench runs pass. The sign-off
+checks named in S4 and S6 passed in the last whole sign-off run of each
+level, as the run table records, and the insertion delays of S6 are entered
+in the integration notes.
 
 .. list-table::
    :header-rows: 1
