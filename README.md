@@ -65,7 +65,7 @@ a failed sign-off check. A check that fails in a later run goes into
 | Crosstalk | no sign-off check covers it; the router's own crosstalk repair was turned off because it buffered thousands of nets | `runs/runs.rst`, eco_rounds |
 | Size | about 132,000 cells as synthesized (4 x 28,795 + 16,477), against about 113,000 estimated; each level stays within its ceiling | S3, S4 size |
 | `vd_ready` and `vrd_ready` | each drives register enables through logic before any flip-flop, where the interface asks for a flip-flop at every input pin; the engine's worst setup path (+69.8 ps) starts at `vrd_ready` | S3 slack, RTL |
-| Mutant margin | 27 of 30 at each level against 26; three survivors each, listed in the sign-off notes; a directed case for the span survivor in `rve_rule_decode` is known and not yet in the bench | S3, S4 mutants |
+| Mutant margin | 27 of 30 at each level against 26; three survivors each, listed in the sign-off notes. A directed case aimed at the span survivor in `rve_rule_decode` (ends of "a" at bytes 0, 2 and 8, then "b" at distance 20 and within 21) passed on the design but did not catch it, so it was not kept; the survivor still needs a test | S3, S4 mutants |
 | Five slots | the latency bound at five slots (+9) is derived only; the bench runs three slots | design review R2 |
 | Crossbar registers | the specification places the read-bus registers by the bank gap; no script holds the layout to it | specification |
 
