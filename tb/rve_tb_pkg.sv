@@ -11,6 +11,20 @@ package rve_tb_pkg;
 
   // One random stream (xorshift32); each driver owns one, so that a change
   // in one leaves the others' choices as they were
+  // An unused content slot
+  function automatic content_t empty_content();
+    content_t content;
+    content.length = 0;
+    content.distance = 0;
+    content.within_limit = 0;
+    for (int j = 0; j < 16; j++) begin
+      content.bytes[j] = 8'h00;
+      content.fold[j] = 0;
+      content.wild[j] = 0;
+    end
+    return content;
+  endfunction
+
   class rve_random;
 
     int unsigned state;
@@ -113,14 +127,7 @@ package rve_tb_pkg;
       count = between(1, CONTENTS);
       left = POSITIONS;
       for (int k = 0; k < CONTENTS; k++) begin
-        contents[k].length = 0;
-        contents[k].distance = 0;
-        contents[k].within_limit = 0;
-        for (int j = 0; j < 16; j++) begin
-          contents[k].bytes[j] = 8'h00;
-          contents[k].fold[j] = 0;
-          contents[k].wild[j] = 0;
-        end
+        contents[k] = empty_content();
       end
       for (int k = 0; k < count; k++) begin
         int most;
@@ -165,14 +172,7 @@ package rve_tb_pkg;
       long_rule = chance(35);
       left = POSITIONS;
       for (int k = 0; k < CONTENTS; k++) begin
-        contents[k].length = 0;
-        contents[k].distance = 0;
-        contents[k].within_limit = 0;
-        for (int j = 0; j < 16; j++) begin
-          contents[k].bytes[j] = 8'h00;
-          contents[k].fold[j] = 0;
-          contents[k].wild[j] = 0;
-        end
+        contents[k] = empty_content();
       end
       for (int k = 0; k < count; k++) begin
         int most;
@@ -262,14 +262,8 @@ package rve_tb_pkg;
     function void sparse_contents(output content_t contents [CONTENTS], output int count);
       count = between(2, CONTENTS);
       for (int k = 0; k < CONTENTS; k++) begin
+        contents[k] = empty_content();
         contents[k].length = (k < count) ? 1 : 0;
-        contents[k].distance = 0;
-        contents[k].within_limit = 0;
-        for (int j = 0; j < 16; j++) begin
-          contents[k].bytes[j] = 8'h00;
-          contents[k].fold[j] = 0;
-          contents[k].wild[j] = 0;
-        end
       end
       for (int k = 0; k < count; k++) begin
         if (k > 0 && chance(20)) begin
