@@ -28,6 +28,13 @@ route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.def
 gds-top: $(TOP)/final.gds
 
+# One ECO round of a level (ENGINE or TOP) in a mode, from a saved stage
+define eco_round
+$($(1)_ENV) $(BACKEND_CORNERS) MODE=$(2) ECO_FROM=$(3) STAGE=eco $(LAYOUT) flow/eco.tcl \
+  > $($(1))/eco_$(2).log 2>&1 || (tail -20 $($(1))/eco_$(2).log; exit 1)
+@head -4 $($(1))/eco_$(2).slack.rpt
+endef
+
 # Engine partition
 $(ENGINE)/cts.stamp: $(ENGINE)/place.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
@@ -47,11 +54,9 @@ $(ENGINE)/route.odb: $(ENGINE)/route.stamp $(ENGINE)/cts.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=route $(LAYOUT) flow/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; exit 1)
 	@cat $(ENGINE)/grt.slack.rpt
 $(ENGINE)/eco_func.odb: $(ENGINE)/eco_func.stamp $(ENGINE)/route.odb
-	$(ENGINE_ENV) $(BACKEND_CORNERS) MODE=func ECO_FROM=route STAGE=eco $(LAYOUT) flow/eco.tcl > $(ENGINE)/eco_func.log 2>&1 || (tail -20 $(ENGINE)/eco_func.log; exit 1)
-	@head -4 $(ENGINE)/eco_func.slack.rpt
+	$(call eco_round,ENGINE,func,route)
 $(ENGINE)/eco_shift.odb: $(ENGINE)/eco_shift.stamp $(ENGINE)/eco_func.odb
-	$(ENGINE_ENV) $(BACKEND_CORNERS) MODE=shift ECO_FROM=eco_func STAGE=eco $(LAYOUT) flow/eco.tcl > $(ENGINE)/eco_shift.log 2>&1 || (tail -20 $(ENGINE)/eco_shift.log; exit 1)
-	@head -4 $(ENGINE)/eco_shift.slack.rpt
+	$(call eco_round,ENGINE,shift,eco_func)
 $(ENGINE)/final.def: $(ENGINE)/final.stamp $(ENGINE)/eco_shift.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(ENGINE)/final.log 2>&1 || (tail -20 $(ENGINE)/final.log; exit 1)
 	@cat $(ENGINE)/final.slack.rpt
@@ -79,11 +84,9 @@ $(TOP)/route.odb: $(TOP)/route.stamp $(TOP)/cts.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=route $(LAYOUT) flow/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 	@cat $(TOP)/grt.slack.rpt
 $(TOP)/eco_func.odb: $(TOP)/eco_func.stamp $(TOP)/route.odb
-	$(TOP_ENV) $(BACKEND_CORNERS) MODE=func ECO_FROM=route STAGE=eco $(LAYOUT) flow/eco.tcl > $(TOP)/eco_func.log 2>&1 || (tail -20 $(TOP)/eco_func.log; exit 1)
-	@head -4 $(TOP)/eco_func.slack.rpt
+	$(call eco_round,TOP,func,route)
 $(TOP)/eco_shift.odb: $(TOP)/eco_shift.stamp $(TOP)/eco_func.odb
-	$(TOP_ENV) $(BACKEND_CORNERS) MODE=shift ECO_FROM=eco_func STAGE=eco $(LAYOUT) flow/eco.tcl > $(TOP)/eco_shift.log 2>&1 || (tail -20 $(TOP)/eco_shift.log; exit 1)
-	@head -4 $(TOP)/eco_shift.slack.rpt
+	$(call eco_round,TOP,shift,eco_func)
 $(TOP)/final.def: $(TOP)/final.stamp $(TOP)/eco_shift.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(TOP)/final.log 2>&1 || (tail -20 $(TOP)/final.log; exit 1)
 	@cat $(TOP)/final.slack.rpt

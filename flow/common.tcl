@@ -78,6 +78,18 @@ proc read_level_sdc {} {
   source $::platform/setRC.tcl
 }
 
+# Routing layers of the level, and the cells that no stage may use: DFFHQx4
+# has no scan twin, and the others are slow or clock-gate variants that
+# the flow does not want.
+proc set_level_layers_and_cells {} {
+  if {$::level eq "rve_engine"} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+  } else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  }
+  set_dont_use {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7* *ICGx*DC*}
+}
+
 proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def

@@ -8,12 +8,7 @@ read_level_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-if {$level eq "rve_engine"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-}
-set_dont_use {*DFFHQx4* *DFFLQ* *x1p*_ASAP7* *xp*_ASAP7* *ICGx*DC*}
+set_level_layers_and_cells
 
 # The clock wires run on M5, whose resistance is well below the platform's
 # average clock figure.

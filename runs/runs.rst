@@ -364,6 +364,17 @@ macros included, with the utilization of the core.
      - n/a
      - n/a
      - `top_signoff_2`_
+   * - R1
+     - this commit
+     - both
+     - final
+     - +72.0 top, +54.1 engine
+     - 0
+     - +12.2 top, +13.4 engine
+     - 0
+     - 0
+     - as T4 and E2
+     - `rebuild_check`_
 
 The top's area includes the engines' abstracts and the 25 SRAMs, and its
 utilization is taken over its core.
@@ -597,3 +608,15 @@ at SS and +11 ps of hold at FF with every engine copy on its own parasitics,
 the flat drop at 1.25 times peak power was 2.12% at worst against 3%, and
 the SLVT share was 0.4% in the engine and 2.0% at the top. The lines are in
 ``runs/excerpts/checks_final.txt``.
+
+.. _rebuild_check:
+
+rebuild_check
+-------------
+
+After the layer and cell settings moved into one procedure and the ECO
+recipe into one make macro, both levels were rebuilt from synthesis to GDS
+in a folder of their own at the default four threads
+(``make gds-top ENGINE=build/scratch/rve_engine TOP=build/scratch/rve_top``).
+The final DEFs of both levels came out byte for byte equal to those of E2
+and T4, on which S3 and S4 ran, and so did the final slack reports.

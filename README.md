@@ -13,42 +13,42 @@ verdict collector and an AHB-Lite register port, 25 SRAM macros in all.
 Both levels are routed to GDS. The last whole sign-off run of each gave
 SIGNOFF PASS (S3 for `rve_engine`, S4 for `rve_top`), and the project's own
 checks pass on those runs (C1). **The block is not yet declared signed
-off**, because these runs were made level by level on layouts built at
-commit dd74d3a, not by one `make signoff` from a clean checkout of the last
-commit. The open items are listed below. No sign-off check is failing, so
+off**, because these runs were made level by level, not by one
+`make signoff` from a clean checkout of the last commit. The last commit's
+flow rebuilds the very same layouts (run R1). The open items are listed below. No sign-off check is failing, so
 there is no `signoff/pending` list.
 
 ## Targets and results
 
-Figures come from the runs named, which `runs/runs.rst` records. S3 is the
-whole sign-off of the engine and S4 that of the top, both on layouts built
-by the flow at commit dd74d3a (the engine's stages unchanged since 7952ec9).
+Figures come from the runs named, which `runs/runs.rst` records, with the
+commit each ran at and the commit whose flow built its layout. S3 is the
+whole sign-off of the engine and S4 that of the top.
 C1 is `make checks CHECK_STAGE=final`, the project's own checks on the
 netlists and parasitics of S3 and S4.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +69.8 ps | S3 |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +83.5 ps | S4 |
-| hold, every mode and corner, engine | >= 0 | +12.9 ps (FF) | S3 |
-| hold, every mode and corner, top | >= 0 | +12.0 ps (FF) | S4 |
-| flat timing across the hierarchy, both modes | >= 0 | +97 ps setup (SS), +11 ps hold (FF) | C1 |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S3, S4 |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S3, S4 |
-| verdict latency | at most 9 cycles | 7 | S3, S4 |
-| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S3 |
-| static IR drop, top | 1.8% | 1.69% (VDD), 1.29% (VSS) | S4 |
-| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C1 |
-| power, peak workload, TT | none | 28.1 mW an engine, 169.6 mW the block (SRAMs estimated) | S3, S4 |
-| clock skew at port registers | 55.5 ps | 22.7 ps engine, 19.0 ps top | S3, S4 |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,795 | S3 |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,477 | S4 |
-| engine utilization | 48% at the floorplan | 48% floorplanned, 50.7% placed | S3 |
-| channel between engines | at most 12 um | 10 um | T4 |
-| SLVT share | at most 28% | 0.4% engine, 2.0% top | C1 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 at each level | S3, S4 |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S3, S4 |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S3, S4 |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +69.8 ps | S3 | dff3d87, layout 7952ec9 |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +83.5 ps | S4 | 31ea2b0, layout dd74d3a |
+| hold, every mode and corner, engine | >= 0 | +12.9 ps (FF) | S3 | dff3d87, layout 7952ec9 |
+| hold, every mode and corner, top | >= 0 | +12.0 ps (FF) | S4 | 31ea2b0, layout dd74d3a |
+| flat timing across the hierarchy, both modes | >= 0 | +97 ps setup (SS), +11 ps hold (FF) | C1 | 9d2f876 on S3 and S4 |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S3, S4 | dff3d87 and 31ea2b0 |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S3, S4 | dff3d87 and 31ea2b0 |
+| verdict latency | at most 9 cycles | 7 | S3, S4 | dff3d87 and 31ea2b0 |
+| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S3 | dff3d87, layout 7952ec9 |
+| static IR drop, top | 1.8% | 1.69% (VDD), 1.29% (VSS) | S4 | 31ea2b0, layout dd74d3a |
+| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C1 | 9d2f876 on S3 and S4 |
+| power, peak workload, TT | none | 28.1 mW an engine, 169.6 mW the block (SRAMs estimated) | S3, S4 | dff3d87 and 31ea2b0 |
+| clock skew at port registers | 55.5 ps | 22.7 ps engine, 19.0 ps top | S3, S4 | dff3d87 and 31ea2b0 |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,795 | S3 | dff3d87, layout 7952ec9 |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,477 | S4 | 31ea2b0, layout dd74d3a |
+| engine utilization | 48% at the floorplan | 48% floorplanned, 50.7% placed | S3 | dff3d87, layout 7952ec9 |
+| channel between engines | at most 12 um | 10 um | T4 | dd74d3a |
+| SLVT share | at most 28% | 0.4% engine, 2.0% top | C1 | 9d2f876 on S3 and S4 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 at each level | S3, S4 | dff3d87 and 31ea2b0 |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S3, S4 | dff3d87 and 31ea2b0 |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S3, S4 | dff3d87 and 31ea2b0 |
 
 ## Open items
 
@@ -58,7 +58,7 @@ a failed sign-off check. A check that fails in a later run goes into
 
 | item | figure or state | source |
 |---|---|---|
-| A whole `make signoff` from a clean checkout of the last commit | not run; S3 and S4 ran on layouts that the committed flow built at dd74d3a, and later commits only renamed the tool-specific layout steps and changed documents | this README |
+| A whole `make signoff` from a clean checkout of the last commit | not run. S3 and S4 ran on layouts built at dd74d3a; the flow of the last commit rebuilt both levels to final DEFs byte for byte equal to those (run R1) | `runs/runs.rst` |
 | DRC coverage | the kit's deck ran on a sample of windows, 48 of the engine's 240 and 324 of the top's 1,617, with the markers of rules that stock blocks break set aside | S3, S4 notes |
 | LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S3, S4 notes |
 | SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power (2.5 mW a bank, 1.5 mW the queue at an access every cycle) is an estimate | S3, S4 notes |
