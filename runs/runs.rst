@@ -365,7 +365,7 @@ macros included, with the utilization of the core.
      - n/a
      - `top_signoff_2`_
    * - R1
-     - this commit
+     - 58022ad
      - both
      - final
      - +72.0 top, +54.1 engine
