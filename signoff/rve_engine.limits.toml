@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: the die as placed at 48% utilization,
+# 232.146 x 93.96 um.
+[[goal]]
+figure = "die_area_um2"
+max = 21813

@@ -73,7 +73,3 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# The outline as placed at RTL freeze joins the limits.
-[[goal]]
-figure = "die_area_um2"
-max = 21813

@@ -82,9 +82,16 @@ max = 383
 figure = "bench_read_bytes_per_cycle"
 min = 15.5
 
-# Verdict latency: cycles from the edge at which an engine's lane registers
-# take the last byte of a candidate's window to that candidate's verdict at
-# the port, with no other engine's verdict queued ahead of it.
+# Verdict latency: the largest number of cycles from the edge at which an
+# engine's lane registers take the last byte of a candidate's window to that
+# candidate's verdict at the port, with no other engine's verdict queued
+# ahead of it.
 [[goal]]
-figure = "bench_max_verdict_latency_cycles"
+figure = "bench_verdict_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: the 3:2 die as placed around the four engines,
+# 484.272 x 322.92 um.
+[[goal]]
+figure = "die_area_um2"
+max = 156382
