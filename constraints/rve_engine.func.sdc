@@ -16,7 +16,7 @@ set outside [at_mean_arrival clk]
 # Both sides register these next to the pins, so 60% of the period goes to
 # the top's wires across the channel and 40% to the engine's side.
 set registered_inputs [get_ports {rst_n dsp_valid dsp_end dsp_handle* dsp_rule* dsp_start* dsp_stop*
-  pbr_rsp_* rld_req rld_valid rld_write rld_rule* rld_quarter* rld_wdata*}]
+  pbr_rsp_* rld_req rld_valid rld_write rld_rule* rld_quarter* rld_wdata* vrd_ready}]
 set registered_outputs [get_ports {dsp_ready pbr_req_* rld_gnt rld_rvalid rld_rdata*}]
 set_input_delay {*}$outside -max 667 $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
@@ -24,14 +24,12 @@ set_output_delay {*}$outside -max 667 $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
 # Verdict stream
-# The collector merges straight from the verdict register and returns a
-# combinational grant, so the engine drives vrd_* by 35% of the period and
-# takes vrd_ready at 65%, leaving the top 30% for the grant.
+# The collector merges straight from the verdict register into its grant, so
+# the engine drives vrd_* by 35% of the period. vrd_ready comes from a
+# collector flip-flop and is timed with the registered inputs above.
 set verdict_outputs [get_ports {vrd_valid vrd_data* vrd_age* vrd_contended}]
 set_output_delay {*}$outside -max 722 $verdict_outputs
 set_output_delay {*}$outside -min 0 $verdict_outputs
-set_input_delay {*}$outside -max 722 [get_ports vrd_ready]
-set_input_delay {*}$outside -min 0 [get_ports vrd_ready]
 
 # Scan enable
 # Low throughout this mode; the engine keeps 40% of the period for the buffer

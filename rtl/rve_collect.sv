@@ -1,7 +1,8 @@
 // Verdict collector. The four engine verdict registers and the dispatcher's
 // retire register are granted in rotation, skipping idle sources, into the
-// vd register, which has a skid register behind it because vd_ready arrives
-// too late to reach the grant. It reports every verdict that leaves, and
+// vd register. Each engine stream has a skid register here and gets its ready
+// from a flip-flop, and the vd register has a skid register behind it, so no
+// ready input reaches the grant. It reports every verdict that leaves, and
 // keeps the largest latency of uncontended engine verdicts.
 module rve_collect (
   input  logic                  clk,
@@ -48,12 +49,55 @@ module rve_collect (
   logic [31:0]      skid_data;
   logic             direct;
 
-  assign source_valid = {retire_valid, vrd_valid};
+  // Engine stream skids
+  // An engine verdict that arrives while vrd_ready is high is taken at once,
+  // into the grant or, when another source wins, into its stream skid.
+  logic [3:0]       stream_skid_valid;
+  logic [3:0][31:0] stream_skid_data;
+  logic [3:0][4:0]  stream_skid_age;
+  logic [3:0]       stream_valid;
+  logic [3:0][31:0] stream_data;
+  logic [3:0][4:0]  stream_age;
+  logic [3:0]       stream_contended;
+  logic [3:0]       stream_skid_next;
+
+  function automatic logic [4:0] age_step(input logic [4:0] age);
+    return (age == 5'd31) ? age : age + 5'd1;
+  endfunction
+
+  for (genvar e = 0; e < 4; e++) begin : g_stream
+    assign stream_valid[e] = stream_skid_valid[e] | (vrd_valid[e] & vrd_ready[e]);
+    assign stream_data[e] = stream_skid_valid[e] ? stream_skid_data[e] : vrd_data[e];
+    assign stream_age[e] = stream_skid_valid[e] ? stream_skid_age[e] : vrd_age[e];
+    assign stream_contended[e] = stream_skid_valid[e] | vrd_contended[e];
+    assign stream_skid_next[e] = stream_valid[e] & ~grant[e];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stream_skid_valid[e] <= 1'b0;
+        vrd_ready[e] <= 1'b0;
+      end else begin
+        stream_skid_valid[e] <= stream_skid_next[e];
+        vrd_ready[e] <= ~stream_skid_next[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (~stream_skid_valid[e]) begin
+        stream_skid_data[e] <= vrd_data[e];
+        stream_skid_age[e] <= age_step(vrd_age[e]);
+      end else begin
+        stream_skid_age[e] <= age_step(stream_skid_age[e]);
+      end
+    end
+  end
+
+  assign source_valid = {retire_valid, stream_valid};
   assign accept = ~skid_valid;
 
   // Rotation over five sources
   // ahead[i] holds the sources that go before source i. It depends on the
-  // last grant alone, so vrd_valid reaches vrd_ready through three gates.
+  // last grant alone, so vrd_valid reaches the grant through three gates.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       for (int j = 0; j < 5; j++) begin
@@ -71,7 +115,6 @@ module rve_collect (
   end
 
   assign granted = |grant;
-  assign vrd_ready = grant[3:0];
   assign retire_ready = grant[4];
 
   always_ff @(posedge clk) begin
@@ -90,7 +133,7 @@ module rve_collect (
     in_data = {32{grant[4]}} & retire_data;
     for (int e = 0; e < 4; e++) begin
       logic [31:0] word;
-      word = vrd_data[e];
+      word = stream_data[e];
       word[rve_pkg::VD_RULE_LSB + 8 +: 2] = 2'(e);
       in_data = in_data | ({32{grant[e]}} & word);
     end
@@ -115,7 +158,7 @@ module rve_collect (
     if (direct) begin
       vd_data <= skid_valid ? skid_data : in_data;
     end
-    if (~direct & accept) begin
+    if (accept) begin
       skid_data <= in_data;
     end
   end
@@ -146,28 +189,50 @@ module rve_collect (
   end
 
   // Latency monitor
+  // A verdict counts only if it went straight into the vd register, which is
+  // known from vd_ready one edge later. The candidate figure waits a cycle in
+  // registers so that vd_ready reaches no logic here.
   logic       measure;
   logic [4:0] age;
   logic [4:0] latency;
   logic       contended;
+  logic       candidate_valid;
+  logic [4:0] candidate_latency;
+  logic       candidate_held;
+  logic       vd_ready_seen;
 
   always_comb begin
     age = '0;
     contended = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      age = age | ({5{grant[e]}} & vrd_age[e]);
-      contended = contended | (grant[e] & vrd_contended[e]);
+      age = age | ({5{grant[e]}} & stream_age[e]);
+      contended = contended | (grant[e] & stream_contended[e]);
     end
   end
 
   assign latency = (age == 5'd31) ? 5'd31 : age + 5'd1;
-  assign measure = (|grant[3:0]) & ~contended & direct;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= (|grant[3:0]) & ~contended;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_latency <= latency;
+    candidate_held <= vd_valid;
+    vd_ready_seen <= vd_ready;
+  end
+
+  assign measure = candidate_valid & (~candidate_held | vd_ready_seen);
 
   always_ff @(posedge clk) begin
     if (reset | latency_clear) begin
       latency_max <= 5'd0;
-    end else if (measure & (latency > latency_max)) begin
-      latency_max <= latency;
+    end else if (measure & (candidate_latency > latency_max)) begin
+      latency_max <= candidate_latency;
     end
   end
 

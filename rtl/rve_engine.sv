@@ -1,5 +1,6 @@
 // Rule-verifier engine partition. Every port is registered next to its pin,
-// except vrd_ready (see rve_engine_verdict) and the test pins.
+// except the test pins. vrd_ready selects the load of the verdict port
+// registers and nothing else.
 module rve_engine
   import rve_pkg::*;
 (

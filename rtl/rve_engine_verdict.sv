@@ -2,7 +2,8 @@
 // position, its rank by window end, so that verdicts which leave the slots in
 // the same cycle still go out one per cycle in window-end order. The head
 // position goes straight from the slot to the port register when the queue
-// holds nothing ahead of it.
+// holds nothing ahead of it. A spare register behind the port takes the head
+// while the port is held, so only the port registers see vrd_ready.
 module rve_engine_verdict
   import rve_pkg::*;
 #(
@@ -58,14 +59,17 @@ module rve_engine_verdict
     end
   end
 
-  // Port register handshake. vrd_ready is the collector's grant of this
-  // cycle and arrives late, so every register that depends on it is built
-  // for both values of the grant and vrd_ready only picks one.
+  // Port register and its spare. vrd_ready comes from a flip-flop in the
+  // collector and selects only the load of these registers, so the queue pops
+  // on the registered push_ready and never waits for the grant.
   logic                    head_ready;
-  logic                    take_if_ready;
-  logic                    take_if_held;
   logic                    take;
-  logic                    stall;
+  logic                    port_free;
+  logic                    push_ready;
+  logic                    spare_valid;
+  logic                    spare_valid_next;
+  logic [31:0]             spare_word;
+  logic [4:0]              spare_age;
   logic [QUEUE_BITS-1:0]   head_next;
   logic [31:0]             head_word;
   logic [4:0]              head_age;
@@ -99,41 +103,46 @@ module rve_engine_verdict
   end
 
   assign head_ready = head_entry_valid || head_arriving;
-  assign take_if_ready = head_ready;
-  assign take_if_held = !vrd_valid && head_ready;
-  assign take = vrd_ready ? take_if_ready : take_if_held;
-  assign stall = vrd_valid && !vrd_ready;
+  assign take = head_ready && push_ready;
   assign head_next = (head == QUEUE_BITS'(QUEUE - 1)) ? '0 : head + QUEUE_BITS'(1);
   assign head_word = head_entry_valid ? head_entry_word : head_arriving_word;
   assign head_age = head_entry_valid ? age_step(head_entry_age) : AGE_AT_QUEUE;
   assign head_contended = head_entry_valid && head_entry_contended;
 
+  assign port_free = vrd_ready || !vrd_valid;
+  assign spare_valid_next = !port_free && (spare_valid || take);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       vrd_valid <= 1'b0;
-    end else if (vrd_ready || !vrd_valid) begin
-      vrd_valid <= head_ready;
+      spare_valid <= 1'b0;
+      push_ready <= 1'b0;
+    end else begin
+      vrd_valid <= !port_free || spare_valid || take;
+      spare_valid <= spare_valid_next;
+      push_ready <= !spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      vrd_data <= head_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vrd_ready) begin
-      if (take_if_ready) begin
-        vrd_age <= head_age;
-        vrd_contended <= head_contended;
-      end
-    end else if (vrd_valid) begin
+    if (port_free) begin
+      vrd_data <= spare_valid ? spare_word : head_word;
+      vrd_age <= spare_valid ? age_step(spare_age) : head_age;
+      vrd_contended <= spare_valid || head_contended;
+    end else begin
       vrd_age <= age_step(vrd_age);
       vrd_contended <= 1'b1;
-    end else if (take_if_held) begin
-      vrd_age <= head_age;
-      vrd_contended <= head_contended;
+    end
+  end
+
+  // A verdict in the spare waited behind a held port, so it counts as
+  // contended once it reaches the port.
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_word <= head_word;
+      spare_age <= head_age;
+    end else begin
+      spare_age <= age_step(spare_age);
     end
   end
 
@@ -161,10 +170,10 @@ module rve_engine_verdict
       if (arriving[p]) begin
         entry_word[p] <= arriving_word[p];
         entry_age[p] <= AGE_AT_QUEUE;
-        entry_contended[p] <= stall;
+        entry_contended[p] <= !push_ready;
       end else begin
         entry_age[p] <= age_step(entry_age[p]);
-        entry_contended[p] <= entry_contended[p] || stall;
+        entry_contended[p] <= entry_contended[p] || !push_ready;
       end
     end
   end

@@ -42,18 +42,17 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # Partition budgets, as shares of the 1.111 ns period. Ports registered on
-# both sides give the top 60% for its wires; the verdict stream leaves the
+# both sides give the top 60% for its wires; the verdict outputs leave the
 # top 30% for the collector's grant.
 [[timing.port]]
-name = ["rst_n", "dsp_*", "pbr_*", "rld_*", "scan_en"]
+name = ["rst_n", "dsp_*", "pbr_*", "rld_*", "vrd_ready", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 
 [[timing.port]]
-name = ["vrd_*"]
+name = ["vrd_valid", "vrd_data*", "vrd_age*", "vrd_contended"]
 modes = ["func"]
-input_ns = [0.0, 0.722]
 output_ns = [0.0, 0.722]
 
 [[timing.port]]
