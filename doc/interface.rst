@@ -128,8 +128,9 @@ Ports
        are the top's core chains and bit 19 its ``hclk`` chain
 
 Every input goes first into a flip-flop next to its pin, and every output
-comes from one. No path runs combinationally from an input port to an output
-port.
+comes from one. ``vd_ready`` is the load enable of the ``vd`` register and
+the skid register behind it, and every other use reads it from a flip-flop.
+No path runs combinationally from an input port to an output port.
 
 The three stream interfaces use one transfer rule. A beat, a candidate or a
 verdict is transferred at a rising ``clk`` edge at which both valid and ready
@@ -346,7 +347,10 @@ take the group that holds the window's last byte. It ends at the edge at which
 contention (no other source's verdict queued ahead and ``vd_ready`` high) a
 verdict takes 5 cycles. Verdicts whose windows end in the same group leave on
 consecutive cycles, the last after 4 + ``SLOTS`` cycles, which is 7 with
-three slots per engine. The limit is 9.
+three slots per engine and 9 with five. The limit is 9. With ``vd_ready``
+high and every source busy, the collector's rotation gives an engine every
+fifth verdict slot, so the last of ``SLOTS`` tied verdicts leaves within
+4 + 5 x ``SLOTS`` cycles (19 with three slots).
 
 The lane edge is inside the engine, so the block reports the latency itself.
 Each engine verdict carries its age in cycles since that edge. The collector

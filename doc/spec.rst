@@ -100,7 +100,8 @@ four-phase request and acknowledge bridge from ``hclk``.
    * - ``rve_engine`` (x4)
      - hardened partition, described below
    * - ``rve_collect``
-     - merges five verdict sources onto ``vd_*``, latency monitor
+     - merges five verdict sources onto ``vd_*`` through a skid register per
+       engine stream and one behind ``vd``, latency monitor
    * - ``rve_ahb_slave``
      - AHB-Lite protocol and error responses on ``hclk``, bridge into the
        core domain
@@ -204,7 +205,8 @@ the fan-out stage in An Efficient Logic-Reuse Deep Packet Filtering Technique
      - rule register, comparators, state, pending intervals, match detect
    * - ``rve_engine_verdict``
      - verdict queue of 2 x ``SLOTS`` entries, one verdict per candidate in
-       window-end order, age of each verdict for the latency monitor
+       window-end order, the port register with a spare behind it, age of
+       each verdict for the latency monitor
 
 Pass pipeline
 -------------
@@ -273,6 +275,32 @@ A verdict waits in the engine's verdict queue when the collector does not take
 it. The engine starts a pass only when that queue has room for all the pass's
 verdicts, so a stall on ``vd_ready`` stops an engine between passes and never
 inside one.
+
+Verdict handshake
+-----------------
+
+No ready signal of the verdict path reaches logic beyond the registers that
+it holds. The collector drives each engine's ``vrd_ready`` from a flip-flop
+that is high while that stream's skid register in the collector is empty. A
+verdict that the engine shows while ``vrd_ready`` is high is taken at that
+edge, either into the ``vd`` register by the grant or, when another source
+wins, into the stream's skid register, and ``vrd_ready`` falls behind it. In
+the engine, ``vrd_ready`` only selects whether the port registers load or
+hold. The queue pops on a registered ``push_ready`` into the port register or,
+while the port is held, into a spare register, so the queue logic never waits
+for the collector. At the block pin, ``vd_ready`` likewise only selects
+whether the ``vd`` register and its skid register load or hold (ASAP7 has no
+flip-flop with an enable, so this is a 2:1 select in front of each). The grant
+sees only whether the ``vd`` skid register is empty, and the latency monitor
+reads ``vd_ready`` from a flip-flop one edge later.
+
+The skid registers keep full rate. An uncontended engine streams one verdict
+a cycle straight from its port register through the grant into ``vd``, with
+``vrd_ready`` staying high, so the pipeline and its latency are as before the
+skid registers were added. For example, with the engine's port register held
+by a lost grant, the verdict behind it sits in the collector's stream skid, the
+next one in the engine's spare and the rest in the queue, and the stream
+restarts without a gap once the grant comes back.
 
 Memories
 ========
@@ -576,7 +604,14 @@ one ends.
 A verdict reaches ``vd_*`` five edges after the lane registers take the group
 with its window's last byte. Verdicts whose windows end in the same group
 leave on consecutive cycles, the last at +4 + ``SLOTS``, which is +7 at three
-slots.
+slots and +9 at five. These are the uncontended figures, which the limit of 9
+applies to.
+
+Under contention the collector's rotation bounds the wait. With ``vd_ready``
+high and all five sources busy, an engine gets every fifth grant, so its
+first verdict leaves by +9 and the last of ``SLOTS`` tied verdicts by
++4 + 5 x ``SLOTS`` (+19 at three slots, +29 at five). While ``vd_ready`` is
+low, nothing leaves and there is no bound.
 
 The testbench's workload run measures the same figures on back-to-back
 1,500-byte passes with every slot busy.
@@ -609,6 +644,12 @@ The testbench's workload run measures the same figures on back-to-back
      - 7
      - 8
      - 9
+   * - same, all five collector sources busy (cycles)
+     - none
+     - 19
+     -
+     - 24
+     - 29
 
 Top port budgets
 ----------------
@@ -634,8 +675,8 @@ registers, and what is left inside must also hold the set-up uncertainty of
    * - ``vd_*``
      - 0.500 ns
      - 0.578 ns
-     - ``vd_ready`` to the enables of the ``vd`` and skid registers, or the
-       ``vd`` registers to their pins
+     - ``vd_ready`` to the load selects of the ``vd`` and skid registers and
+       into its own flip-flop, or the ``vd`` registers to their pins
    * - ``h*``
      - 1.6 ns
      - 2.367 ns
@@ -661,16 +702,17 @@ Engine partition port budgets
 -----------------------------
 
 Every engine port is registered inside the engine next to its pin. The top
-registers every engine port again on its side, except the verdict stream. The
-collector merges straight from the engine's verdict registers, and
-``vrd_ready`` is a combinational grant from the collector. Where both ends are
-registered, the path between them is a wire across the channel from the
-crossbar or dispatcher, so most of the period goes outside and the engine
-keeps enough to reach its pin register. On the verdict stream one period
-holds three pieces: the engine's verdict register to its pin, the collector's
-grant with the wire out and back, and the engine's verdict queue pop behind
-``vrd_ready``. We give the engine 35% at each end and the top the 30% between,
-which is also enough for the collector's merge into the ``vd`` registers.
+registers every engine port again on its side, except the verdict outputs,
+which the collector merges straight from the engine's verdict registers.
+``vrd_ready`` comes from a flip-flop in the collector and selects the load of
+the engine's port registers (section Verdict handshake), so it is timed like
+the ports registered on both sides. Where both ends are registered, the path
+between them is a wire across the channel from the crossbar, dispatcher or
+collector, so most of the period goes outside and the engine keeps enough to
+reach its pin register. On the verdict outputs one period holds the engine's
+verdict register to its pin and the collector's grant with the wire in. We
+give the engine 35% and the top the 65% outside, which holds the wire across
+the channel and the collector's merge into the ``vd`` and skid registers.
 
 .. list-table:: Engine port budgets (func, period T = 1.111 ns)
    :header-rows: 1
@@ -697,9 +739,9 @@ which is also enough for the collector's merge into the ``vd`` registers.
      - 0.65 T = 0.722 ns
      - 0.389 ns
    * - ``vrd_ready``
-     - input, combinational grant
-     - 0.65 T = 0.722 ns
-     - 0.389 ns
+     - input, from a collector flip-flop, selects the port register load
+     - 0.60 T = 0.667 ns
+     - 0.444 ns
    * - ``test_mode``
      - held at 0
      - none
@@ -714,10 +756,10 @@ which is also enough for the collector's merge into the ``vd`` registers.
      - 6.967 ns
 
 The minimum delays are zero, as at the top, and the share left inside
-still has to hold the 33 ps of set-up uncertainty. The ``vrd_ready`` input
-delay counts from the engine's clock, so it includes the engine's own clock to
-``vrd_valid`` pin, at most 0.389 ns. The collector's grant, with both wires,
-therefore has at least 0.722 - 0.389 = 0.333 ns. These budgets also count
+still has to hold the 33 ps of set-up uncertainty. The ``vrd_valid`` output
+delay of 0.722 ns is what the top has from the engine's pin to its ``vd`` and
+skid registers, which is the wire across the channel, the rotation over five
+sources and the data merge. These budgets also count
 from the mean clock arrival at the engine's port registers, and the top
 balances its own registers to the engine's insertion delay, so a path between
 the two levels sees the same edge at both ends when it is timed flat.
