@@ -36,6 +36,13 @@ proc check_routed_wiring {} {
   check_wiring
 }
 
+# Limit repair that also buffers the nets behind ports under case analysis.
+# test_mode is constant in both modes, but its net still crosses the spine
+# and has to meet the slew and length limits.
+proc repair_design_with_case_ports {args} {
+  repair_design {*}$args -case_ports
+}
+
 # Repair on extracted routed wires, rerouting what it changes. Limit repair
 # is off: it buffers thousands of nets for the router's own crosstalk
 # estimate over the engines, which no sign-off limit asks for.
