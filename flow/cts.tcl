@@ -153,7 +153,7 @@ set_max_fanout 24 [get_ports scan_en]
 # Long nets are cut here, while they are cheap to buffer. This extraction
 # reads a long thin route far faster than sign-off does: one 300 um net from
 # an INVx1 read 126 ps of slew here and 728 ps at sign-off.
-repair_design -max_wire_length 100
+repair_design_with_case_ports -max_wire_length 100
 
 # Hold is repaired at SS and FF with a small margin, since a block's hold
 # reads a few picoseconds worse in flat timing than alone.
