@@ -3,7 +3,7 @@
 
 set macro_halo $engine_macro_halo
 
-# Core size from the netlist
+# Cell and macro area of the netlist
 # Scan flops are a quarter wider than the plain ones they replace.
 set area 0.0
 foreach inst [$block getInsts] {
@@ -14,12 +14,16 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + $cell_area}]
 }
+# The outline was frozen with the RTL, sized at 48% for the netlist of that
+# time. A later netlist keeps it and only reports its own share.
 set rows [expr {round($engine_core_height / $row_height)}]
-set sites [expr {int(ceil($area / $engine_utilization / ($rows * $row_height) / $site_width))}]
+set sites $engine_core_sites
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $engine_core_margin
 source $platform/openRoad/make_tracks.tcl
 align_routing_tracks
-puts "engine core: [expr {$sites * $site_width}] x [expr {$rows * $row_height}] um for $area um2 of cells and macros"
+set share [expr {100.0 * $area / ($sites * $site_width * $rows * $row_height)}]
+puts [format "engine core: %.3f x %.3f um, %.1f%% for %.1f um2 of cells and macros" \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $share $area]
 
 set core [$block getCoreArea]
 set core_left [micron [$core xMin]]

@@ -2,6 +2,7 @@
 
 # Engine partition
 set engine_utilization 0.48
+set engine_core_sites 4259
 set engine_core_height 91.8
 set engine_core_margin 1.08
 set engine_macro_channel 10.0
