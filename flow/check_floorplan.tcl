@@ -130,6 +130,58 @@ if {$level eq "rve_engine"} {
   }
   set ratio [expr {double([$die dx]) / [$die dy]}]
   check [expr {abs($ratio - 1.5) < 0.01}] [format "die is %.3f:1" $ratio]
+
+  # Crossbar registers by the bank gap
+  # The gap is the widest space between neighbouring banks, and the zone
+  # runs over the bank on either side of it to the inner pin channels.
+  set banks [lsort -integer -index 0 [lmap macro $macros {
+    if {![string match fakeram_256x128* [[$macro getMaster] getName]]} continue
+    list [[$macro getBBox] xMin] [[$macro getBBox] xMax]
+  }]]
+  set gap 0
+  foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+    if {[lindex $east 0] - [lindex $west 1] > $gap} {
+      set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+      set zone_left [lindex $west 0]
+      set zone_right [lindex $east 1]
+    }
+  }
+
+  # Each read-bus pin of an engine is traced back through buffers and
+  # inverters to the register that drives it.
+  set pins 0
+  set registers {}
+  foreach engine [$block getInsts] {
+    if {[[$engine getMaster] getName] ne "rve_engine"} continue
+    foreach term [$engine getITerms] {
+      if {![string match pbr_rsp_* [[$term getMTerm] getName]]} continue
+      incr pins
+      set net [$term getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+          break
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  set outside 0
+  set farthest 0.0
+  foreach register $registers {
+    set box [$register getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set distance [micron [expr {max($zone_left - $x, $x - $zone_right, 0)}]]
+    if {$distance > 0} {
+      incr outside
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  check [expr {$pins > 0 && [llength $registers] == $pins && $outside == 0}] \
+    [format "crossbar registers of %d read-bus pins between x = %.1f and %.1f um (%d found, %d outside, farthest %.1f um out)" \
+      $pins [micron $zone_left] [micron $zone_right] [llength $registers] $outside $farthest]
 }
 
 # Scan chains

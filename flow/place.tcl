@@ -11,6 +11,51 @@ set block [ord::get_db_block]
 
 set_level_layers_and_cells
 
+# Crossbar registers
+# The registers that drive the engines' read-bus pins, and the inverters
+# behind them, stay by the bank gap, between the inner pin channels of the
+# two bank groups: above the banks for the north engines and below them for
+# the south ones. Left free, the placer takes the east engines' registers
+# under those engines' pins, and one zone over the whole spine crowds the gap.
+if {$level eq "rve_top"} {
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set zone_left [$die xMin]
+  set zone_right [$die xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    set bank_bottom [$box yMin]
+    set bank_top [$box yMax]
+    if {[$box xMax] <= $centre_x} { set zone_left [expr {max($zone_left, [$box xMin])}] }
+    if {[$box xMin] >= $centre_x} { set zone_right [expr {min($zone_right, [$box xMax])}] }
+  }
+  set north [odb::dbRegion_create $block crossbar_north]
+  $north setRegionType INCLUSIVE
+  odb::dbBox_create $north $zone_left $bank_top $zone_right [$die yMax]
+  set south [odb::dbRegion_create $block crossbar_south]
+  $south setRegionType INCLUSIVE
+  odb::dbBox_create $south $zone_left [$die yMin] $zone_right $bank_bottom
+  foreach engine [$block getInsts] {
+    if {[[$engine getMaster] getName] ne "rve_engine"} continue
+    set region [expr {[[$engine getBBox] yMin] > $centre_y ? $north : $south}]
+    foreach term [$engine getITerms] {
+      if {![string match pbr_rsp_* [[$term getMTerm] getName]]} continue
+      set net [$term getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} break
+        $region addInst $inst
+        if {[$master isSequential]} break
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  puts "crossbar: [llength [$north getRegionInsts]] cells north, [llength [$south getRegionInsts]] south"
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Scan chains
