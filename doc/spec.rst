@@ -432,14 +432,82 @@ sharing a 10 um pin channel, and the pairs stand back to back. The comparator
 array lies between them and the port edge, and the rows under the macros carry
 cells along the whole port edge. The engine is laid out at 48% utilization
 (cell and macro area over core area, as placed and before fill), because the
-comparator array is limited by its wiring rather than its cells.
+comparator array is limited by its wiring rather than its cells. The outline
+was frozen with the RTL at 4,259 sites of core width, and later netlists keep
+it.
+
+The cells are placed at a target density of 0.60, so the comparator array is
+packed against the rule macros and the east end of the core, about 40 um along
+the port edge, is left without cells. We keep it that way because spreading
+costs more wire than it saves. The global router clears its first overflow
+within its own rounds at every density we tried, and the busiest 5 um square
+of the array uses 57% of its tracks on M2 to M6. The tightest spot of the
+global route lies over the rule macro next to the array, by its pin edge, not
+in the array. Spreading the array over the outline lengthens the global routes
+by 8% to 19% and the byte fan-out trees by 40% to 47% at the 90th percentile,
+costs 23 to 44 ps of setup at placement, leaves the tightest spot as it was,
+and moves no static drop off the rule macros.
+
+.. list-table:: Engine placement density, same netlist and floorplan (flow figures)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - 0.60 (as built)
+     - 0.50
+     - 0.45
+     - 0.40
+   * - overflow of the first global routes, tracks
+     - 4,550
+     - 4,392
+     - 3,766
+     - 5,188
+   * - tightest global-route area
+     - 120%
+     - 120%
+     - 122%
+     - 121%
+   * - global-route wire length (um)
+     - 339,009
+     - 364,919
+     - 382,681
+     - 404,856
+   * - byte fan-out tree per lane bit, 90th percentile (um)
+     - 160
+     - 224
+     - 235
+     - 227
+   * - setup slack at placement (ps)
+     - +102.7
+     - +79.9
+     - +72.7
+     - +58.2
+   * - setup and hold slack after the ECO rounds (ps)
+     - +92.1, +12.7
+     - +77.0, +12.3
+     - +99.7, +13.3
+     - +88.0, +13.2
+   * - static drop, worst node (mV, OpenROAD estimate)
+     - 1.71
+     - 1.71
+     - 1.90
+     - 1.71
+
+The figures come from the engine of RTL e793591 taken through the ECO rounds
+with only the density changed, and the run table names that study (array
+density). The drop is an OpenROAD grid solve with the per-instance power of
+an earlier sign-off run and is meant for comparing the columns.
 
 The eight banks stand in a row across the middle of the spine, in two groups
 of four either side of the centre line. Each group is two facing pairs (MY
 and R0) whose pins share a 10 um routing channel, with the pairs back to back,
 86.88 um in all. The 20 um gap between the groups lines up with the channels
 between the engines and carries the clock trunk and the south-edge signals
-into the spine. The read-bus registers of the crossbar sit by that gap. The
+into the spine. The read-bus registers of the crossbar sit by that gap,
+between the inner pin channels of the two groups, above the banks for the
+north engines and below them for the south engines, so that each bus leaves
+its register straight towards its engines' edge. The floorplan check holds
+every register driving a ``pbr_rsp_*`` pin to that span. The
 candidate queue macro stands 20 um from the west edge, beside the ingress,
 halfway up the spine.
 

@@ -620,3 +620,318 @@ in a folder of their own at the default four threads
 (``make gds-top ENGINE=build/scratch/rve_engine TOP=build/scratch/rve_top``).
 The final DEFs of both levels came out byte for byte equal to those of E2
 and T4, on which S3 and S4 ran, and so did the final slack reports.
+
+.. _crossbar_registers:
+
+crossbar_registers
+------------------
+
+The specification places the crossbar's read-bus registers by the bank gap,
+and the floorplan check now holds the placed top to it. The check traces each
+of the engines' 516 read-bus pins (``pbr_rsp_*``) back through buffers and
+inverters to its register, and requires every register between the inner
+pin channels of the two bank groups, that is over the gap and the bank on
+either side of it (x = 215.8 to 269.2 um on the trial's die). On the trial
+build's placed top it failed:
+
+::
+
+   FAIL  crossbar registers of 516 read-bus pins between x = 215.8 and 269.2 um (516 found, 311 outside, farthest 61.9 um out)
+
+The placer had left the west engines' registers mostly by the gap (24 and 29
+of 129 outside) and had drawn all of the east engines' registers 25 to 62 um
+beyond it, under those engines' own pins. A first fix held the registers
+and their inverters in one zone over the whole height of the spine. That
+crowded the gap: the first global routes overflowed by 58,074 tracks against
+37,632, placement read -139.7 ps, and the detailed router still had 512
+violations after 15 minutes, so the run was stopped. The fix that we kept
+splits the zone in two, above the banks for the registers of the north
+engines and below them for those of the south engines, so that each bus
+leaves its register straight towards its engines' edge (``flow/place.tcl``).
+
+.. list-table:: Top, trial flow at b15faeb without and with the split zone
+   :header-rows: 1
+
+   * - figure
+     - without
+     - with
+   * - setup slack at placement, clock tree, global route, final (ps)
+     - +80.4, +43.7, +34.7, +37.1
+     - +90.5, +80.4, +57.3, +65.9
+   * - hold slack, final (ps)
+     - +10.2
+     - +11.6
+   * - overflow of the first global routes, tracks
+     - 38,006
+     - 27,412
+   * - tightest global-route area, share of the die over 100%
+     - 138%, 2.5%
+     - 134%, 2.1%
+   * - global-route and routed wire length (um)
+     - 720,758, 646,609
+     - 725,067, 656,052
+   * - detailed-route violations at the end
+     - 0
+     - 0
+   * - register to engine pin, median, 90th percentile and longest (um)
+     - 110, 191, 302
+     - 102, 119, 165
+   * - register to engine pin, setup slack without and with the router's crosstalk terms (ps)
+     - +514.1, +183.3
+     - +600.3, +326.5
+   * - banks into the crossbar registers, the same (ps)
+     - +122.2, -186.6
+     - +153.8, -149.6
+
+With the split zone the check passes and the spoiled case fails, as the
+make target requires:
+
+::
+
+   PASS  crossbar registers of 516 read-bus pins between x = 215.8 and 269.2 um (516 found, 0 outside, farthest 0.0 um out)
+   FAIL  crossbar registers of 516 read-bus pins between x = 215.8 and 269.2 um (516 found, 1 outside, farthest 155.1 um out)
+
+Not checked: the layout with the split zone has not been through sign-off.
+The registers inside the engine at the read-bus pins are not checked by
+position.
+
+.. _array_density:
+
+array_density
+-------------
+
+The engine's comparator array is packed at a placement density of 0.60 in
+its 48% floorplan, which leaves the east end of the core empty. We took the
+same netlist and floorplan through the ECO rounds at densities of 0.60, 0.50,
+0.45 and 0.40 to see whether spreading the array helps. It does not, and the
+specification's Floorplan section gives the table and the reasons. Packed,
+the array uses 57% of the tracks of its busiest 5 um square and the router
+ends with no overflow and no violation.
+
+How the figures were made
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every column is the engine of the trial build (RTL of commit e793591, with the
+registered verdict ready) taken from synthesis through the ECO rounds with
+only ``ENGINE_DENSITY`` changed, at four threads in a folder of its own. The
+0.60 run came out byte for byte equal to the trial build's engine. Overflow,
+tightest area and wire length are the router's own lines in ``route.log``. The
+slacks are the flow's, at SS for setup and at the worse of SS and FF for hold.
+The byte fan-out tree is the net of each of the 96 lane registers
+(``g_slot[*].u_slot.lane_byte``) with every net behind its buffers and
+inverters, read from the routed DEF. Track use is routed wire per 5 um square
+and layer over the tracks of that layer.
+
+The static drop was solved with OpenROAD's grid analysis on each final DEF,
+with the M7 pins as sources, the sign-off layer resistances and the
+per-instance power of the engine's last whole sign-off (peak workload, TT,
+rule macros as estimated there). Cells that this netlist does not share with
+that run, about 900 of 34,000 (repair buffers, mostly), take their cell
+type's mean power. The same script gives 2.66 mV (0.38%) on the layout of
+that sign-off run, equal to its own figure. The absolute values are
+estimates, but the comparison between the columns holds.
+
+The crosstalk row is the router's own timing with its crosstalk terms on, on
+the extracted routed database. No sign-off check covers crosstalk (see the
+crosstalk record). Without the crosstalk terms the same timing reads +55.0,
++51.1, +56.0 and +54.5 ps.
+
+Where the wiring is
+~~~~~~~~~~~~~~~~~~~
+
+Routed track use per 5 um square, mean of the squares in each region at 0.60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule store, x < 88 um
+     - array, 88 to 190 um
+     - east end, x > 190 um
+   * - M2
+     - 1.4%
+     - 14.6%
+     - 0.0%
+   * - M3
+     - 2.2%
+     - 25.3%
+     - 0.0%
+   * - M4
+     - 5.8%
+     - 24.3%
+     - 0.2%
+   * - M5
+     - 5.3%
+     - 20.4%
+     - 0.1%
+   * - M6
+     - 19.6%
+     - 13.1%
+     - 0.0%
+
+The busiest squares lie in the south-west corner of the array, between the
+rule macros and the port edge (x 90 to 115 um, y 5 to 15 um), at 50% to 57%
+over all layers. At 0.40 the busiest square falls to 44% and the array's
+layers stay at 13% to 25%, while the east end takes 2% to 12%.
+
+Not checked
+~~~~~~~~~~~
+
+The columns were not taken through sign-off, so the drop, slack and
+crosstalk figures are the flow's and OpenROAD's, not sign-off's. Each
+density was run with one placement seed.
+
+.. _crosstalk:
+
+crosstalk
+---------
+
+The router's limit repair also buffers the nets that its own crosstalk
+estimate flags, and the flow runs it with that part off (`eco_rounds`_). We
+looked at what the estimate flags on the trial build, whose engine carries
+the registered verdict ready (RTL of e793591) and whose top was routed at
+b15faeb, after the first trial's top had stopped at the clock tree. The
+router's lines are kept with the tool notes, in
+``tools/logs/crosstalk_trial.txt``.
+
+In the engine the estimate flags nothing. The ECO rounds count no pin at or
+over a limit, and a dry run of the limit repair on a copy of the routed
+engine (extraction, then ``repair_design``) inserts and resizes nothing. At
+the top the ECO rounds count 4,424 pins at or over a limit in func and 4,265
+in shift. Of these, 3,455 have edges that switching neighbours would slow
+beyond the estimate's 71.3 ps, the worst being ``scan_out[3]`` at 264.5 ps.
+One read-bus input, ``u_engine2/pbr_rsp_data[0]``, would reach 193.7 ps
+against the 191.9 ps that the repair aims for, and ``rst_n`` could be moved
+by 0.65 of the supply. The dry run on a copy of the routed top inserts 2,980
+buffers in 2,368 nets and resizes 1,362 cells. It flags 2,338 nets that run
+into or over blocks (the engines and the payload banks), 2 reset nets, 95
+slews and 668 long wires, and it still leaves 55 pins over the edge limit.
+Traced back through buffers, the nets it buffers are these:
+
+.. list-table:: Nets that the limit repair would buffer at the top
+   :header-rows: 1
+
+   * - where the net runs
+     - nets
+     - buffers
+   * - top logic routed over the payload banks
+     - 788
+     - 1,342
+   * - top logic in the spine, over no block
+     - 330
+     - 511
+   * - rule readback out of the engines (``rld_rdata``)
+     - 425
+     - 460
+   * - read buses into the engines (``pbr_rsp_*``)
+     - 236
+     - 250
+   * - rule load into the engines (``rld_*``)
+     - 212
+     - 223
+   * - pass descriptors into the engines (``dsp_*``)
+     - 70
+     - 73
+   * - verdicts out of the engines (``vrd_*``)
+     - 52
+     - 75
+   * - other engine pins (scan, reset, ``test_mode``, requests)
+     - 37
+     - 40
+   * - top ports
+     - 5
+     - 6
+
+To see how much this matters for timing, we timed copies of both routed
+databases with the router's own crosstalk terms off and on. These terms time
+each edge against the neighbours whose switching windows meet it. They take
+the engine from +55.0 to -41.7 ps of setup and the top from +27.3 to
+-258.6 ps, and hold to -29.9 and -39.8 ps. In the engine the worst setup paths
+are the window gates of the state update (``gap_ok`` into ``content_end``),
+whose control nets carry 15 to 25 fF. At the top they are the verdicts from
+the engines into the collector's skid register (``u_collect.vd_data``), routed
+over the banks. At both levels the hold misses sit at SRAM address and
+write-data pins.
+
+.. list-table:: Slack in ps, SS for setup and SS or FF for hold, without and with crosstalk terms
+   :header-rows: 1
+
+   * - level
+     - path
+     - flow
+     - terms off
+     - terms on
+   * - engine
+     - worst setup
+     - +92.1
+     - +55.0
+     - -41.7
+   * - engine
+     - worst hold
+     - +12.7
+     - +12.7
+     - -29.9
+   * - engine
+     - lane registers to the comparator registers (byte fan-out)
+     - +397.4
+     - +371.0
+     - +135.1
+   * - engine
+     - lane feed into the lane registers
+     - +232.3
+     - +191.1
+     - +108.2
+   * - top
+     - worst setup
+     - +37.1
+     - +27.3
+     - -258.6
+   * - top
+     - worst hold
+     - +10.2
+     - +10.2
+     - -39.8
+   * - top
+     - crossbar registers to the engines' read-bus pins, setup
+     -
+     - +514.1
+     - +183.3
+   * - top
+     - crossbar registers to the engines' read-bus pins, hold
+     -
+     - +64.1
+     - +45.2
+   * - top
+     - payload banks to the crossbar registers, setup
+     -
+     - +122.2
+     - -186.6
+
+The two long parallel structures of the design are not routed as bundles. The
+flow gives them no spacing rule, shield or layer of their own, so the router
+spreads them over all layers. The four read buses (516 nets from the crossbar
+registers to the engine pins) run a median of 110 um, 191 um at the 90th
+percentile and 302 um at most, with 2.1 buffers on average, on M4 (28% of
+their length), M6 (25%), M2 (14%), M3 and M5 (11% each) and M7 (10%). Of their
+wire capacitance, 72% is to neighbours. The longest run of a bus bit beside
+any one other net is 6.2 um at the median and 37.7 um at most, and for 186 of
+the 516 bits that neighbour is another read-bus bit. The payload byte fan-out
+is 96 lane registers (four lanes of eight bits in each of the three slots),
+each driving about 64 comparator inputs through 3.2 buffers. Each tree has a
+median of 115 um of wire and at most 199 um, on M3 and M4 (35% each), M2
+(17%), M5 (7%) and M6 (6%), with 76% of its capacitance to neighbours. Its
+longest run beside one other net is 6.8 um at the median and 24.9 um at most,
+and 43 of the 96 trees have another lane bit as that neighbour. Both
+structures keep their margin with the crosstalk terms on (+183 ps and
++135 ps). What the terms break are the engine's state update, the collector's
+verdict input and the banks' read data into the crossbar. With the crossbar
+registers held by the gap (`crossbar_registers`_), the read buses run 165 um
+at most and keep +326 ps with the crosstalk terms, and the paths into the
+crossbar registers improve from -186.6 to -149.6 ps.
+
+Not checked: no sign-off check covers crosstalk, and the router's terms are
+its own estimate, not compared with any noise or crosstalk analysis of the
+sign-off tools. The dry run's buffers were neither routed nor timed, and the
+glitch on ``rst_n`` and ``hresetn`` was not looked at beyond the router's
+figure. Couplings come from the flow's extraction rules at one corner. The
+item stays open.
