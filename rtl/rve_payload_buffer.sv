@@ -34,8 +34,7 @@ module rve_payload_buffer (
   logic [7:0][7:0]              bank_addr;
   logic [7:0][127:0]            bank_rdata;
   logic [7:0][1:0]              last_served;
-  logic [7:0]                   read_valid;
-  logic [7:0][1:0]              read_engine;
+  logic [3:0][7:0]              read_select;
 
   // Request queues
   // Every free entry loads the request pins, valid or not, so that the
@@ -107,17 +106,22 @@ module rve_payload_buffer (
     always_ff @(posedge clk) begin
       if (reset) begin
         last_served[b] <= 2'd3;
-        read_valid[b] <= 1'b0;
-      end else begin
-        if (any) begin
-          last_served[b] <= winner;
-        end
-        read_valid[b] <= any;
+      end else if (any) begin
+        last_served[b] <= winner;
       end
     end
 
-    always_ff @(posedge clk) begin
-      read_engine[b] <= winner;
+    // The read select is registered once per engine, so that each copy
+    // drives only its own engine's 128 multiplexer bits. One copy per bank
+    // spanned the north and south crossbar zones and missed set-up.
+    for (genvar e = 0; e < 4; e++) begin : g_select
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          read_select[e][b] <= 1'b0;
+        end else begin
+          read_select[e][b] <= any & (winner == 2'(e));
+        end
+      end
     end
 
     assign bank_enable[b] = write_here | any;
@@ -143,7 +147,7 @@ module rve_payload_buffer (
     always_comb begin
       data = '0;
       for (int b = 0; b < 8; b++) begin
-        select[b] = read_valid[b] & (read_engine[b] == 2'(e));
+        select[b] = read_select[e][b];
         data = data | ({128{select[b]}} & bank_rdata[b]);
       end
     end
