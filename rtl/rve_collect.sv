@@ -51,24 +51,18 @@ module rve_collect (
 
   // Engine stream skids
   // An engine verdict that arrives while vrd_ready is high is taken at once,
-  // into the grant or, when another source wins, into its stream skid.
+  // into the grant or, when another source wins, into its stream skid. A
+  // verdict from the skid is contended, so its age is not kept.
   logic [3:0]       stream_skid_valid;
   logic [3:0][31:0] stream_skid_data;
-  logic [3:0][4:0]  stream_skid_age;
   logic [3:0]       stream_valid;
   logic [3:0][31:0] stream_data;
-  logic [3:0][4:0]  stream_age;
   logic [3:0]       stream_contended;
   logic [3:0]       stream_skid_next;
-
-  function automatic logic [4:0] age_step(input logic [4:0] age);
-    return (age == 5'd31) ? age : age + 5'd1;
-  endfunction
 
   for (genvar e = 0; e < 4; e++) begin : g_stream
     assign stream_valid[e] = stream_skid_valid[e] | (vrd_valid[e] & vrd_ready[e]);
     assign stream_data[e] = stream_skid_valid[e] ? stream_skid_data[e] : vrd_data[e];
-    assign stream_age[e] = stream_skid_valid[e] ? stream_skid_age[e] : vrd_age[e];
     assign stream_contended[e] = stream_skid_valid[e] | vrd_contended[e];
     assign stream_skid_next[e] = stream_valid[e] & ~grant[e];
 
@@ -85,9 +79,6 @@ module rve_collect (
     always_ff @(posedge clk) begin
       if (~stream_skid_valid[e]) begin
         stream_skid_data[e] <= vrd_data[e];
-        stream_skid_age[e] <= age_step(vrd_age[e]);
-      end else begin
-        stream_skid_age[e] <= age_step(stream_skid_age[e]);
       end
     end
   end
@@ -205,7 +196,7 @@ module rve_collect (
     age = '0;
     contended = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      age = age | ({5{grant[e]}} & stream_age[e]);
+      age = age | ({5{grant[e]}} & vrd_age[e]);
       contended = contended | (grant[e] & stream_contended[e]);
     end
   end

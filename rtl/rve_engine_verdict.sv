@@ -69,7 +69,6 @@ module rve_engine_verdict
   logic                    spare_valid;
   logic                    spare_valid_next;
   logic [31:0]             spare_word;
-  logic [4:0]              spare_age;
   logic [QUEUE_BITS-1:0]   head_next;
   logic [31:0]             head_word;
   logic [4:0]              head_age;
@@ -124,25 +123,22 @@ module rve_engine_verdict
     end
   end
 
+  // A verdict that waits in the spare or in a held port counts as
+  // contended, and the latency monitor never reads its age, so only a
+  // verdict loaded from the head carries one.
   always_ff @(posedge clk) begin
     if (port_free) begin
       vrd_data <= spare_valid ? spare_word : head_word;
-      vrd_age <= spare_valid ? age_step(spare_age) : head_age;
+      vrd_age <= head_age;
       vrd_contended <= spare_valid || head_contended;
     end else begin
-      vrd_age <= age_step(vrd_age);
       vrd_contended <= 1'b1;
     end
   end
 
-  // A verdict in the spare waited behind a held port, so it counts as
-  // contended once it reaches the port.
   always_ff @(posedge clk) begin
     if (!spare_valid) begin
       spare_word <= head_word;
-      spare_age <= head_age;
-    end else begin
-      spare_age <= age_step(spare_age);
     end
   end
 
