@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=match +seed=2",
-      "+test=intervals +seed=3",
+      "+test=intervals +seed=3 +entries",
       "+test=ahb +seed=4",
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=6",

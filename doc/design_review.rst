@@ -4,13 +4,14 @@ Design review
 
 The plan was reviewed by working concrete cases through it and recomputing
 its budgets (R1 to R8), and the revised plan was reviewed again in the same
-way (S1 to S6). Each row gives the failing case, its severity, the fix now in
-the RTL and the specification or the reason for none, and the testbench run or
-check that covers it. Runs are named by their ``test`` argument. With the RTL
-and testbench as they stand, all twelve testbench runs pass. The sign-off
-checks named in S4 and S6 passed in the last whole sign-off run of each
-level, as the run table records, and the insertion delays of S6 are entered
-in the integration notes.
+way (S1 to S6). T1 is a later change to the verdict stream. Each row gives the
+failing case, its severity, the fix now in the RTL and the specification or
+the reason for none, and the testbench run or check that covers it. Runs are
+named by their ``test`` argument, and every run named here is in the bench
+lists that sign-off runs. With the RTL and testbench as they stand, all twelve
+testbench runs pass. The sign-off checks named in S4 and S6 passed in the last
+whole sign-off run of each level, as the run table records, and the insertion
+delays of S6 are entered in the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -45,15 +46,17 @@ in the integration notes.
      - ``workload`` and ``passes`` (``LAT_MAX``, the largest uncontended
        latency of the run, checked within 5 to 4 + ``SLOTS``, measured 7),
        ``passes`` (mixed window ends in one pass, and ends in one group).
-       The testbench runs three slots only.
+       The lane probe (below) checks every uncontended verdict of all twelve
+       runs. The testbench runs three slots only.
    * - R3
      - Counted from the bank read of the last beat, a verdict leaves 9 to 12
        cycles later, and 15 to 18 with read-ahead.
      - decision
      - The count starts at the edge at which the lane registers take the
        group holding the window's last byte. No change beyond R2.
-     - the interface specification (section Latency), the age carried by
-       every engine verdict, and the runs of R2
+     - the interface specification (section Latency), and ``workload`` and
+       ``passes``, which check ``LAT_MAX``. The lane probe counts from the
+       lane edge itself and must agree with ``LAT_MAX`` in every run.
    * - R4
      - Sixteen packets without a fast-pattern hit fill every slot in 1,504
        cycles and hold ``pf_beat_ready`` low for good.
@@ -126,10 +129,13 @@ in the integration notes.
        two pending intervals, which merge when they touch, and a verdict
        without a match after a dropped end is UNDECIDED.
      - ``corner`` (both worked examples of the interface specification,
-       further repeated contents and ends that open starts within one group),
-       ``intervals`` (dense rules and payloads that fill and overflow the
-       intervals, and with ``sweep`` content ends at every position and
-       lane), ``match`` (random rules), all against the reference model
+       further repeated contents, ends that open starts within one group, and
+       the touch test of two intervals at every gap of 1 to 12 bytes and every
+       lane, for contents 1 to 3), ``intervals`` (dense rules and payloads
+       that fill and overflow the intervals, with ``entries`` ends in every
+       set of lanes of a group, and with ``sweep`` content ends at every
+       position and lane), ``match`` (random rules), all against the
+       reference model
    * - S3
      - A ring holds 16 candidates and the skid buffer 2 more, all of a packet
        that is not complete. If the pre-filter then holds back that packet's
@@ -178,4 +184,231 @@ in the integration notes.
        notes give the insertion delay per corner, and the port registers sit
        at the pins.
      - sign-off timing of ``func`` and ``shift`` at the slow and fast
-       corners, and the insertion delays entered in the integration notes
+       corners, and the insertion delays entered in the integration notes.
+       No testbench run can show a port budget.
+   * - T1
+     - ``vd_ready`` and each engine's ``vrd_ready`` reached register enables
+       through logic (the collector's grant and the engine's queue pop)
+       before any flip-flop, where every input must first go into a
+       flip-flop, and ``vrd_ready`` started the engine's worst setup path.
+     - medium
+     - The collector gives each engine stream a skid register and drives
+       ``vrd_ready`` from a flip-flop, the engine has a spare register behind
+       its verdict port, and the latency monitor reads ``vd_ready`` one edge
+       late. ``vd_ready`` now only selects the load of the ``vd`` register and
+       its skid register. The ``vd_*`` protocol and the uncontended latency
+       are unchanged.
+     - ``backpressure`` (after its random traffic, four stall phases on a
+       full verdict stream: ``vd_ready`` low for one cycle every 2 to 10
+       cycles, stalls of 60 to 400 cycles, ``vd_ready`` toggling every cycle,
+       and ``vd_ready`` falling in the cycle in which a verdict is offered;
+       each phase checks that every verdict crosses the port exactly once),
+       together with the checks of every run that ``vd_valid`` and
+       ``vd_data`` hold while ``vd_ready`` is low and that every verdict
+       matches the model in content and order. The lane probe checks that
+       the uncontended latency did not change.
+
+Lane probe
+==========
+
+The edge at which an engine's lane registers take a group is inside the
+engine, so the testbench alone can only read the block's own figure,
+``LAT_MAX``. In the workload run it also checks that figure against the
+verdicts it sees: every pass there has ``SLOTS`` windows that end together,
+and for a pass with no other engine's verdict near its own and ``vd_ready``
+always high, the verdicts must leave on consecutive cycles and ``LAT_MAX``
+must be exactly 4 + ``SLOTS``.
+
+``rve_latency_tb`` is a second top that holds the testbench and watches the
+lane registers of every slot. For each engine verdict it takes the edge at
+which the lanes took the group holding the window's last byte, and the edge
+at which ``vd_data`` first shows the verdict with ``vd_valid`` high. A verdict
+is uncontended when, from 5 cycles after its lane edge up to its own edge, no
+verdict was held by a low ``vd_ready`` and only verdicts of its own engine
+were loaded into ``vd``. Every uncontended verdict must take 5 cycles plus one
+for each of those, and at most 4 + ``SLOTS``. The largest one since the last
+clear or core reset becomes the run's ``verdict_latency_cycles``, and
+``LAT_MAX`` must equal it wherever the testbench reads it and at the end of
+every run. The probe reaches inside the design, which the sign-off bench may
+not do because it also runs on the netlists, so it runs the twelve runs of the
+bench lists on the RTL with ``rve_latency_tb`` as its top. In the last runs
+every uncontended verdict kept to those bounds, and ``LAT_MAX`` agreed with
+the measurement in every run. The verdict counts cover the whole run, and
+the two latency columns start again where a run clears ``LAT_MAX`` (``ahb``)
+or resets the core (``core_reset``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - run
+     - engine verdicts
+     - uncontended
+     - measured
+     - ``LAT_MAX``
+   * - ``workload``
+     - 96
+     - 96
+     - 7
+     - 7
+   * - ``match``
+     - 214
+     - 205
+     - 7
+     - 7
+   * - ``intervals`` with ``entries``
+     - 4,606
+     - 2,094
+     - 7
+     - 7
+   * - ``ahb``
+     - 134
+     - 122
+     - 6
+     - 6
+   * - ``core_reset``
+     - 89
+     - 87
+     - 5
+     - 5
+   * - ``fabric_reset``
+     - 90
+     - 88
+     - 5
+     - 5
+   * - ``backpressure``
+     - 1,437
+     - 206
+     - 6
+     - 6
+   * - ``passes``
+     - 145
+     - 74
+     - 7
+     - 7
+   * - ``corner``
+     - 3,471
+     - 1,812
+     - 7
+     - 7
+   * - ``intervals`` with ``sweep``
+     - 1,039
+     - 939
+     - 7
+     - 7
+   * - ``cuts``
+     - 7,368
+     - 3,567
+     - 7
+     - 7
+   * - ``intervals`` with ``sparse``
+     - 3,335
+     - 2,805
+     - 7
+     - 7
+
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, at
+each level. The draw follows the RTL text, so the same mutants were drawn
+before and after the tests below were added. With them the top catches 28 of
+30 and 18 of 20 in control logic (26 and 18 before), and the engine 30 of 30
+and 19 of 20 (27 and 18 before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 36 28
+
+   * - level
+     - place
+     - change
+     - answer
+   * - top
+     - ``rve_rule_decode.sv:64``
+     - engine 0 reads the flag span >= 7 of content 3 as 0
+     - ``corner``, touch sweep
+   * - top
+     - ``rve_engine_verdict.sv:185``
+     - engine 3 adds its reserved positions with bit 2 cleared
+     - ``backpressure``, stall phases
+   * - top
+     - ``rve_csr.sv:269``
+     - the read data register loads in every state but EXEC
+     - argument 1
+   * - top
+     - ``rve_slot.sv:315``
+     - an end of content 3 at position 0 fires in one lane of slot 2
+     - argument 2
+   * - top
+     - ``rve_payload_buffer.sv:108``
+     - a bank's rotation starts at engine 2 after a core reset
+     - argument 3
+   * - top
+     - ``rve_collect.sv:65``
+     - bit 2 of the stream skid's age is stuck at 1
+     - argument 4
+   * - engine
+     - ``rve_slot.sv:381``
+     - slot 1, content 1: the touch test of a lane 3 end after lane 0 and
+       2 ends always passes
+     - ``intervals +entries``
+   * - engine
+     - ``rve_slot.sv:520``
+     - slot 0, content 3: the older entry loses its lower bound when lanes 1
+       and 2 both make entries
+     - ``intervals +entries``
+   * - engine
+     - ``rve_slot.sv:380``
+     - slot 2, content 3: a lane 3 end does not see the entry that lane 2
+       made
+     - ``intervals +entries``
+   * - engine
+     - ``rve_slot.sv:567``
+     - slot 1, content 3: the older entry's upper bound select never loads
+     - ``intervals +entries``
+   * - engine
+     - ``rve_engine_verdict.sv:34``
+     - bit 1 of the spare register's age is stuck at 1
+     - argument 4
+
+The span mutant is a single bit. The slot reads the flag span >= 7 of a
+content only when two ends of the content before it lie exactly 8 bytes
+apart, in one lane two groups apart, and this one belongs to content 3 of
+engine 0. A case with ends of content 0 at bytes 0, 2 and 8 and content 1 at
+distance 20 and within 21 reads the flag span >= 1 of content 1, so it passed
+on the mutant. The touch sweep of ``corner`` puts three ends of content
+k - 1 (k = 1 to 3) with every gap of 1 to 12 bytes at all four alignments, in
+every slot of every engine, with a span on each side of the touch limit, so
+each touch flag of each content is read both ways.
+
+The entry cases of ``intervals +entries`` put ends of content k - 1 in every
+set of lanes of one group, with and without an older end, for rules whose
+content k can never start (distance above within, with "x" on every later
+byte), whose limits are equal, and for an entry that is pushed down while
+still needed three groups later. A content that can never start still takes
+entries, so a wrong bound or select shows as a MATCH and a wrong drop as a
+change between NO_MATCH and UNDECIDED.
+
+The remaining survivors change no output that the interface specification
+fixes.
+
+1. The read data register is loaded again in every cycle after EXEC, while
+   the core holds its acknowledge, so a read returns the register's value at
+   a later core edge, still before the response. The interface lets a read
+   return the value at any core edge between the address phase and the
+   response, and no other access can change a register in that time.
+2. Position 0 starts content 0 in every valid rule word, so its content
+   index is 0 and the mutated term, which needs index 3 there, never fires.
+   A word without a start at position 0 breaks the content rules, and its
+   verdict is not specified.
+3. The reset value of a bank's rotation pointer only decides which engine's
+   read goes first at that bank's first conflict after a core reset. The
+   interface states the rotation but not where it starts, and says that only
+   timing changes, which no verdict, order within an engine or counter
+   shows.
+4. A verdict that waited in the collector's stream skid register or in the
+   engine's spare register always counts as contended, and the collector
+   reads the age only of uncontended verdicts. The age that those registers
+   carry reaches the engine's ``vrd_age`` port but never ``LAT_MAX`` or a pin
+   of the block.

@@ -7,7 +7,7 @@ module rve_tb;
   import rve_model_pkg::*;
   import rve_tb_pkg::*;
 
-  localparam int PACKETS = 400;
+  localparam int PACKETS = 600;
   localparam int CANDIDATES = 8000;
   localparam int RULES = 1024;
   localparam int VERSIONS = 8;
@@ -166,6 +166,22 @@ module rve_tb;
   bit vd_hold = 0;
   int sparse_rate = 8;
 
+  // Verdict ready patterns of the stall phases
+  localparam int READY_RANDOM = 0;
+  localparam int READY_BLIPS = 1;
+  localparam int READY_LONG = 2;
+  localparam int READY_TOGGLE = 3;
+  localparam int READY_ON_OFFER = 4;
+  int vd_pattern = READY_RANDOM;
+  int vd_pattern_left = 0;
+
+  // Verdict port counts
+  int vd_transfers = 0;
+  int vd_offers = 0;
+  int vd_offers_refused = 0;
+  int vd_ready_low_cycles = 0;
+  int vd_held_cycles = 0;
+
   // Packets
   payload_t packet_data [PACKETS];
   int packet_count = 0;
@@ -259,6 +275,12 @@ module rve_tb;
   logic [31:0] last_vd_data;
   logic last_vd_valid = 0;
   logic last_vd_ready = 0;
+
+  // Largest uncontended verdict latency since the last clear, measured by a
+  // probe of the lane registers where one is attached (rve_latency_tb);
+  // -1 without one
+  int measured_latency = -1;
+  int core_resets = 0;
 
   // Fabric side
   int hcycle = 0;
@@ -627,6 +649,8 @@ module rve_tb;
 
   // Everything sent before the reset acts is lost with it
   function automatic void core_reset_begins();
+    core_resets++;
+    measured_latency = (measured_latency >= 0) ? 0 : -1;
     for (int c = oldest_open; c < cand_count; c++) begin
       if (cand_status[c] == CAND_SENT) begin
         cand_status[c] = (cand_kind[c] == KIND_SILENT) ? CAND_DONE : CAND_VOID;
@@ -838,7 +862,12 @@ module rve_tb;
       cand_current = -1;
     end
     if (sampled_vd_valid === 1'b1 && vd_ready) begin
+      vd_transfers++;
       check_verdict(sampled_vd_data);
+    end
+    if (!vd_ready) begin
+      vd_ready_low_cycles++;
+      vd_held_cycles += (sampled_vd_valid === 1'b1) ? 1 : 0;
     end
 
     // The reset acts after this edge's transfers
@@ -877,6 +906,8 @@ module rve_tb;
     // Verdict back-pressure, with stall bursts
     if (vd_hold) begin
       vd_ready <= 1'b0;
+    end else if (vd_pattern != READY_RANDOM) begin
+      ready_pattern(quiet);
     end else if (vd_stall_left > 0) begin
       vd_stall_left--;
       vd_ready <= 1'b0;
@@ -887,6 +918,50 @@ module rve_tb;
       vd_ready <= verdict_random.chance(vd_ready_percent);
     end
   endtask
+
+  // Ready patterns. A verdict is offered when vd_valid is high after the
+  // edge and was low before it, or the one before it was taken at the edge.
+  // vd_valid is read here as the edge left it, so that ready can fall in the
+  // very cycle of the offer.
+  function automatic void ready_pattern(bit quiet);
+    bit offered;
+    offered = !quiet && vd_valid === 1'b1 && (sampled_vd_valid !== 1'b1 || vd_ready);
+    vd_offers += offered ? 1 : 0;
+    case (vd_pattern)
+      READY_BLIPS: begin
+        if (vd_pattern_left > 0) begin
+          vd_pattern_left--;
+          vd_ready <= 1'b1;
+        end else begin
+          vd_pattern_left = verdict_random.between(1, 9);
+          vd_ready <= 1'b0;
+        end
+      end
+      READY_LONG: begin
+        if (vd_pattern_left > 0) begin
+          vd_pattern_left--;
+        end else begin
+          vd_pattern_left = vd_ready ? verdict_random.between(60, 400) : verdict_random.between(4, 60);
+          vd_ready <= !vd_ready;
+        end
+      end
+      READY_TOGGLE: begin
+        vd_ready <= !vd_ready;
+      end
+      default: begin
+        if (offered && verdict_random.chance(75)) begin
+          vd_offers_refused++;
+          vd_pattern_left = verdict_random.chance(30) ? verdict_random.between(1, 3) : 0;
+          vd_ready <= 1'b0;
+        end else if (vd_pattern_left > 0) begin
+          vd_pattern_left--;
+          vd_ready <= 1'b0;
+        end else begin
+          vd_ready <= 1'b1;
+        end
+      end
+    endcase
+  endfunction
 
   always @(posedge clk) begin
     #(DRIVE_NS);
@@ -1431,6 +1506,11 @@ module rve_tb;
     end
     if (silent > 0) begin
       fail($sformatf("%0d candidates without a verdict at the end", silent));
+    end
+    if (measured_latency >= 0) begin
+      logic [31:0] value;
+      ahb_read(REG_LAT_MAX, value);
+      compare_latency(value);
     end
     $display("rve_tb: %0d packets, %0d candidates, %0d verdicts (%0d MATCH, %0d UNDECIDED), %0d cycles",
              packet_count, cand_count, total_verdicts, total_matches, total_undecided, cycle);

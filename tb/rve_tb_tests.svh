@@ -55,15 +55,29 @@
   endfunction
 
   // An uncontended verdict takes 5 cycles, the last of a group that ends
-  // together 4 + SLOTS
+  // together 4 + SLOTS. With the lane probe attached the figure is the
+  // bench's own measurement, and LAT_MAX must agree with it.
   task automatic print_latency();
     logic [31:0] value;
+    int figure;
     ahb_read(REG_LAT_MAX, value);
-    $display("FIGURE verdict_latency_cycles %0d", value[4:0]);
-    if (value[4:0] < 5 || value[4:0] > 4 + SLOTS || value[31:5] != 0) begin
-      fail($sformatf("LAT_MAX is 0x%0h, expected 5 to %0d", value, 4 + SLOTS));
+    figure = (measured_latency >= 0) ? measured_latency : int'(value[4:0]);
+    $display("FIGURE verdict_latency_cycles %0d", figure);
+    compare_latency(value);
+    if (figure < 5 || figure > 4 + SLOTS || value[31:5] != 0) begin
+      fail($sformatf("verdict latency %0d (LAT_MAX 0x%0h), expected 5 to %0d", figure, value, 4 + SLOTS));
     end
   endtask
+
+  function automatic void compare_latency(logic [31:0] value);
+    if (measured_latency < 0) begin
+      return;
+    end
+    $display("rve_tb: largest uncontended latency %0d measured from the lanes, LAT_MAX %0d", measured_latency, value);
+    if (value !== 32'(measured_latency)) begin
+      fail($sformatf("LAT_MAX is %0d, the lanes gave %0d", value, measured_latency));
+    end
+  endfunction
 
   //--------------------------------------------------------------------
   // Sustained peak workload: back-to-back 1,500-byte packets, each with
@@ -87,10 +101,12 @@
     real steady_end_ns;
     int start_cycle;
     real start_ns;
+    int first_packet;
 
     rounds = 8;
     if ($value$plusargs("rounds=%d", rounds)) begin
     end
+    first_packet = packet_count;
     cycle_limit = 20000 + rounds * 2000;
     setup_rules(SLOTS);
 
@@ -150,7 +166,52 @@
     $display("FIGURE steady_start_ns %0.1f", steady_start_ns);
     $display("FIGURE steady_end_ns %0.1f", steady_end_ns);
     print_latency();
+    tied_latency(first_packet);
     check_counters("workload");
+  endtask
+
+  // Every workload pass has SLOTS windows that end together. A pass whose
+  // verdicts had no other engine's verdict near them, with vd_ready always
+  // high, was uncontended, so its verdicts must leave on consecutive cycles
+  // and the last of them 4 + SLOTS cycles after the lane edge. LAT_MAX must
+  // then be exactly 4 + SLOTS.
+  task automatic tied_latency(int first_packet);
+    logic [31:0] value;
+    int clean;
+    clean = 0;
+    for (int p = first_packet; p < packet_count; p++) begin
+      int low;
+      int high;
+      bit alone;
+      low = NEVER;
+      high = -1;
+      for (int c = 0; c < cand_count; c++) begin
+        if (cand_packet[c] == p) begin
+          low = (cand_verdict_cycle[c] < low) ? cand_verdict_cycle[c] : low;
+          high = (cand_verdict_cycle[c] > high) ? cand_verdict_cycle[c] : high;
+        end
+      end
+      alone = 1;
+      for (int c = 0; c < cand_count; c++) begin
+        if (cand_packet[c] != p && cand_verdict_cycle[c] >= low - 4 - SLOTS && cand_verdict_cycle[c] <= high) begin
+          alone = 0;
+        end
+      end
+      if (!alone) begin
+        continue;
+      end
+      clean++;
+      if (high - low != SLOTS - 1) begin
+        fail($sformatf("workload packet %0d: %0d tied verdicts over %0d cycles with no other verdict near",
+                       p, SLOTS, high - low + 1));
+      end
+    end
+    ahb_read(REG_LAT_MAX, value);
+    $display("rve_tb: %0d of %0d workload passes without another engine's verdict near, LAT_MAX %0d",
+             clean, packet_count - first_packet, value);
+    if (clean > 0 && value != 4 + SLOTS) begin
+      fail($sformatf("LAT_MAX is %0d after uncontended passes of %0d tied verdicts, expected %0d", value, SLOTS, 4 + SLOTS));
+    end
   endtask
 
   //--------------------------------------------------------------------
@@ -338,6 +399,88 @@
         text[14 + j + k] = second[k];
       end
       directed_packet(text, rules, 2 * j);
+    end
+  endtask
+
+  // Rule of single-letter contents "a" to "c" for contents 0 to k - 1, and
+  // "x" for content k with the given limits
+  task automatic letter_rule(output int index, input int k, input int distance, input int within_limit);
+    content_t contents [CONTENTS];
+    string letters;
+    letters = "abcd";
+    for (int m = 0; m < k; m++) begin
+      contents[m] = text_content(letters.substr(m, m), 0, 2047, 0);
+    end
+    contents[k] = text_content("x", distance, within_limit, 0);
+    text_rule_everywhere(index, contents, k + 1);
+  endtask
+
+  // The letters of contents 0 to k - 2 from byte 4, content k - 1 at the
+  // given ends and "x" at the given starts, checked by every slot of every
+  // engine. The model must give the expected code (-1: any but MATCH).
+  function automatic void entry_packet(int index, int k, int ends [$], int starts [$], int expected);
+    string letters;
+    int p;
+    int length;
+    outcome_t want;
+    letters = "abcd";
+    length = 0;
+    foreach (ends[n]) begin
+      length = (ends[n] + 6 > length) ? ends[n] + 6 : length;
+    end
+    foreach (starts[n]) begin
+      length = (starts[n] + 6 > length) ? starts[n] + 6 : length;
+    end
+    p = new_packet(length, 2);
+    for (int i = 0; i < MAX_PACKET_BYTES; i++) begin
+      packet_data[p][i] = ".";
+    end
+    for (int m = 0; m < k - 1; m++) begin
+      packet_data[p][4 + m] = letters[m];
+    end
+    foreach (ends[n]) begin
+      packet_data[p][ends[n]] = letters[k - 1];
+    end
+    foreach (starts[n]) begin
+      packet_data[p][starts[n]] = "x";
+    end
+    want = candidate_outcome(current_rule(index), packet_data[p], length, 0, length);
+    if ((expected < 0) ? (want.code == VD_MATCH) : (want.code != 3'(expected))) begin
+      fail($sformatf("entry case of content %0d, ends %p, starts %p: the model gives code %0d", k, ends, starts, want.code));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        void'(add_candidate(p, e * 256 + index, j, length - j, e == ENGINES - 1 && j == SLOTS - 1));
+      end
+    end
+    send_packet(p);
+  endfunction
+
+  // Three ends of content k - 1 at e0, e1 and e2 = e1 + gap. The first two
+  // are too far apart to touch, so each takes an entry, and both entries are
+  // still pending when the third end arrives. With a span (within less
+  // distance) of 10 the third end touches the second's interval for every
+  // gap of 1 to 11 and extends it, and the verdict is NO_MATCH. With a span
+  // of 0 it touches for no gap of 2 to 12, so it is dropped and the verdict
+  // is UNDECIDED. The gaps and the four alignments of e1 reach every touch
+  // flag of the slot, for contents 1 to 3, in every slot of every engine.
+  task automatic touch_cases();
+    for (int k = 1; k < CONTENTS; k++) begin
+      for (int span = 10; span >= 0; span -= 10) begin
+        int index;
+        letter_rule(index, k, 24, 24 + span);
+        for (int gap = (span > 0) ? 1 : 2; gap <= ((span > 0) ? span + 1 : 12); gap++) begin
+          for (int align = 0; align < LANES; align++) begin
+            int ends [$];
+            int none [$];
+            int second;
+            second = 12 + span + 3;
+            second += (LANES + align - second % LANES) % LANES;
+            ends = '{12, second, second + gap};
+            entry_packet(index, k, ends, none, (gap <= span + 1) ? VD_NO_MATCH : VD_UNDECIDED);
+          end
+        end
+      end
     end
   endtask
 
@@ -532,6 +675,7 @@
     clear_expected_counters();
     check_counters("after a counter clear");
     ahb_write(REG_CONTROL, 32'h2);
+    measured_latency = (measured_latency >= 0) ? 0 : -1;
     ahb_expect(REG_LAT_MAX, 32'h0, "LAT_MAX after a clear");
 
     // Rule rewritten between two words while passes fetch it
@@ -853,6 +997,97 @@
     end
     wait_idle(150000, "back-pressure");
     check_counters("back-pressure");
+
+    // Verdict port stalls on a full verdict stream, then ready falling as
+    // each verdict is offered
+    beat_gap_percent = 0;
+    cand_gap_percent = 0;
+    vd_stall_percent = 0;
+    stall_phase("one-cycle stalls", READY_BLIPS, 24, 1);
+    stall_phase("long stalls", READY_LONG, 36, 0);
+    stall_phase("ready toggling", READY_TOGGLE, 24, 1);
+    cand_gap_percent = 60;
+    stall_phase("ready low at each offer", READY_ON_OFFER, 24, 0);
+    check_counters("verdict stalls");
+  endtask
+
+  // Packets of 20 to 120 bytes with SLOTS short windows on every engine and
+  // a window past the end now and then, so that verdicts come faster than
+  // one a cycle once the rings are full. Rules are distinct within a packet,
+  // so a duplicated verdict finds no open candidate.
+  function automatic void stall_packet();
+    int p;
+    int length;
+    int picked [32];
+    length = main_random.between(20, 120);
+    p = new_packet(length, 1);
+    for (int e = 0; e < ENGINES; e++) begin
+      pick_rules(e, SLOTS + 1, picked);
+      for (int n = 0; n < SLOTS + 1; n++) begin
+        int start;
+        if (n == SLOTS && !main_random.chance(25)) begin
+          break;
+        end
+        start = (n == SLOTS) ? length + main_random.below(8) : main_random.below(length);
+        if (n < SLOTS && main_random.chance(40)) begin
+          void'(plant(p, picked[n], start, 0));
+        end
+        void'(add_candidate(p, picked[n], start, main_random.between(1, 12), 0));
+      end
+    end
+    cand_last[cand_count - 1] = 1;
+    send_packet(p);
+  endfunction
+
+  // One ready pattern over a run of stall packets. With prefill the rings
+  // fill behind a held ready first, so that the stream runs at full rate
+  // when the pattern starts. Every verdict of the phase must cross the port
+  // exactly once.
+  task automatic stall_phase(string name, int pattern, int packets, bit prefill);
+    int first;
+    int expected;
+    int transfers;
+    int offers;
+    int refused;
+    int low;
+    int held;
+    int start;
+    first = cand_count;
+    transfers = vd_transfers;
+    offers = vd_offers;
+    refused = vd_offers_refused;
+    vd_hold = prefill;
+    for (int n = 0; n < packets; n++) begin
+      stall_packet();
+    end
+    if (prefill) begin
+      repeat (400) @(posedge clk);
+    end
+    start = cycle;
+    low = vd_ready_low_cycles;
+    held = vd_held_cycles;
+    vd_pattern_left = 0;
+    vd_pattern = pattern;
+    vd_hold = 0;
+    wait_idle(20000, name);
+    vd_pattern = READY_RANDOM;
+    expected = 0;
+    for (int c = first; c < cand_count; c++) begin
+      expected += (cand_length[c] > 0) ? 1 : 0;
+    end
+    transfers = vd_transfers - transfers;
+    $display("rve_tb: %s: %0d verdicts in %0d cycles, ready low %0d cycles, %0d of them with a verdict held, %0d of %0d offers met by a low ready",
+             name, transfers, cycle - start, vd_ready_low_cycles - low, vd_held_cycles - held,
+             vd_offers_refused - refused, vd_offers - offers);
+    if (transfers != expected) begin
+      fail($sformatf("%s: %0d verdicts crossed the port for %0d candidates", name, transfers, expected));
+    end
+    if (vd_held_cycles == held) begin
+      fail($sformatf("%s: no verdict was held by a low vd_ready", name));
+    end
+    if (pattern == READY_ON_OFFER && vd_offers_refused == refused) begin
+      fail($sformatf("%s: vd_ready never fell as a verdict was offered", name));
+    end
   endtask
 
   //--------------------------------------------------------------------
@@ -991,6 +1226,7 @@
     // Repeated contents and ends that open starts within one group
     repeated_contents();
     lane_cases();
+    touch_cases();
     wait_idle(20000, "directed matching cases");
 
     // A one-beat packet waits in the skid for its slot while its only
@@ -1250,7 +1486,65 @@
     beat_gap_percent = 5;
     cand_gap_percent = 5;
     vd_ready_percent = 95;
+    if ($test$plusargs("entries")) begin
+      entry_cases();
+      wait_idle(40000, "interval entry cases");
+    end
     interval_traffic(packets, $test$plusargs("sparse"));
+  endtask
+
+  // Interval entries of contents 1 to 3 under ends in every set of lanes of
+  // one group, with and without an older end, in every slot.
+  // - A distance above the within limit lets content k never start, but its
+  //   ends still take entries or are dropped. With "x" on every byte after
+  //   them, a bound or select taken from the wrong entry shows as a MATCH,
+  //   and a wrong drop as NO_MATCH for UNDECIDED or the reverse. A within
+  //   limit of 30 keeps such an entry pending for a further six groups.
+  // - With distance equal to within, two ends touch only in adjacent bytes.
+  // - An entry made while an older one is pending pushes that one down. A
+  //   start that only the older entry allows, three groups later, must still
+  //   match, and the byte after its upper bound must not.
+  task automatic entry_cases();
+    for (int k = 1; k < CONTENTS; k++) begin
+      int exact;
+      int never;
+      int never_long;
+      int far;
+      letter_rule(exact, k, 9, 9);
+      letter_rule(never, k, 9, 8);
+      letter_rule(never_long, k, 31, 30);
+      letter_rule(far, k, 15, 25);
+      for (int lanes = 1; lanes < 16; lanes++) begin
+        for (int earlier = 0; earlier < 2; earlier++) begin
+          int ends [$];
+          int starts [$];
+          if (earlier) begin
+            ends.push_back(8);
+          end
+          for (int l = 0; l < LANES; l++) begin
+            if (lanes[l]) begin
+              ends.push_back(16 + l);
+            end
+          end
+          entry_packet(exact, k, ends, starts, -1);
+          for (int i = 20; i < 36; i++) begin
+            starts.push_back(i);
+          end
+          entry_packet(never, k, ends, starts, -1);
+          for (int i = 36; i < 57; i++) begin
+            starts.push_back(i);
+          end
+          entry_packet(never_long, k, ends, starts, -1);
+        end
+      end
+      for (int a = 0; a < LANES; a++) begin
+        for (int j = 0; j < 3; j++) begin
+          entry_packet(far, k, '{16 + a, 28 + j, 29 + j}, '{40, 41, 42}, VD_MATCH);
+        end
+        entry_packet(far, k, '{16 + a, 28 + a}, '{40, 41, 42}, VD_MATCH);
+        entry_packet(far, k, '{16 + a, 28 + a}, '{43 + a}, VD_NO_MATCH);
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------
