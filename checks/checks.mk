@@ -25,11 +25,11 @@ endif
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
   check-flat-timing check-flat-timing-bad check-slvt-share check-slvt-share-bad \
-  check-ir check-ir-bad check-clock-balance check-clock-balance-bad
+  check-ir check-ir-bad check-clock-balance check-clock-balance-bad check-latency check-latency-bad
 
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance
+checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad
+  check-clock-balance-bad check-latency-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:
@@ -92,6 +92,36 @@ check-reset-x: $(CELL_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST)
 	  $(TOP_NETLIST) $(ENGINE_NETLIST) checks/reset_x_top_tb.sv
 	$(SIMULATE) $(CHECKS)/reset_x_engine.log reset_x_engine_tb $(CELL_MODELS) $(CHECKS)/physical.v $(SIM_MACROS) \
 	  $(ENGINE_NETLIST) checks/reset_x_engine_tb.sv
+
+# Verdict latency at the lane registers
+# The probe top wraps the bench, times every engine verdict from the edge at
+# which its lanes take the window's last group, and fails unless LAT_MAX is
+# the largest uncontended latency. It reaches inside the design, so it runs
+# the bench's runs on the RTL only.
+LATENCY_BENCH = model/rve_model_pkg.sv tb/rve_tb_pkg.sv tb/rve_tb.sv tb/rve_latency_tb.sv
+bench_runs = python3 -c "import json; print('\n'.join(json.load(open('$(1)'))['bench']['plusargs']))"
+
+check-latency:
+	mkdir -p build/checks/latency
+	$(call bench_runs,$(TOP_DESIGN)) | while read -r run; do \
+	  log=build/checks/latency/$$(echo $$run | tr -d '+' | tr ' =' '__').log; \
+	  $(SIMULATE) $$log rve_latency_tb -Irtl -Itb $(RTL_MODELS) $(TOP_RTL) $(LATENCY_BENCH) $$run \
+	    > /dev/null || { tail -5 $$log; exit 1; }; \
+	  grep -q 'BENCH PASS' $$log || { echo "$$log has no BENCH PASS"; exit 1; }; \
+	  echo "$$run: $$(grep -h 'rve_latency_tb:' $$log)"; \
+	done
+
+# A collector that reports one cycle too few must fail the probe.
+check-latency-bad:
+	rm -rf $(BAD_RTL)
+	mkdir -p $(BAD_RTL)
+	cp $(TOP_RTL) $(BAD_RTL)/
+	sed -i -f tests/cases/latency_short.sed $(BAD_RTL)/rve_collect.sv
+	! cmp -s rtl/rve_collect.sv $(BAD_RTL)/rve_collect.sv
+	! $(SIMULATE) $(BAD_RTL)/latency.log rve_latency_tb -I$(BAD_RTL) -Itb $(RTL_MODELS) \
+	  $(addprefix $(BAD_RTL)/,$(notdir $(TOP_RTL))) $(LATENCY_BENCH) +test=workload +seed=1
+	grep -q 'LAT_MAX' $(BAD_RTL)/latency.log
+	@echo "check-latency-bad: the short LAT_MAX was caught"
 
 BAD_RTL = build/checks/bad_rtl
 check-reset-x-bad:
