@@ -343,19 +343,25 @@ Latency
 The engine reads the payload four bytes a cycle and the buffer is read ahead
 of it, so the latency counts from the edge at which an engine's lane registers
 take the group that holds the window's last byte. It ends at the edge at which
-``vd_data`` first shows that verdict with ``vd_valid`` high. Without
-contention (no other source's verdict queued ahead and ``vd_ready`` high) a
-verdict takes 5 cycles. Verdicts whose windows end in the same group leave on
-consecutive cycles, the last after 4 + ``SLOTS`` cycles, which is 7 with
-three slots per engine and 9 with five. The limit is 9. With ``vd_ready``
-high and every source busy, the collector's rotation gives an engine every
-fifth verdict slot, so the last of ``SLOTS`` tied verdicts leaves within
-4 + 5 x ``SLOTS`` cycles (19 with three slots).
+``vd_data`` first shows that verdict with ``vd_valid`` high.
+
+A verdict is uncontended when, from the fifth edge after its lane edge until
+the edge at which it appears on ``vd_data``, no verdict is held at ``vd_*``
+by a low ``vd_ready`` and every verdict that appears comes from its own
+engine. An uncontended verdict takes 5 cycles plus one for each verdict of its
+own engine that leaves ahead of it. Verdicts whose windows end in the same
+group therefore leave on consecutive cycles, the last after 4 + ``SLOTS``
+cycles, which is 7 with three slots per engine and 9 with five. The limit of
+9 applies to uncontended verdicts. With ``vd_ready`` high the block can
+deliver a verdict every cycle. With ``vd_ready`` high and every source busy,
+the collector's rotation gives an engine every fifth verdict slot, so the
+last of ``SLOTS`` tied verdicts leaves within 4 + 5 x ``SLOTS`` cycles (19
+with three slots).
 
 The lane edge is inside the engine, so the block reports the latency itself.
 Each engine verdict carries its age in cycles since that edge. The collector
-keeps, in ``LAT_MAX``, the largest latency of the verdicts that it passed on
-without contention, saturating at 31.
+keeps, in ``LAT_MAX``, the largest latency of the uncontended verdicts that
+it passed on, saturating at 31.
 
 Matching
 ========
