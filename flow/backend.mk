@@ -128,26 +128,99 @@ doc/images/rve_top.png: $(TOP)/final.def $(ENGINE)/rve_engine.lef flow/picture.t
 	  openroad -no_init -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 
 # Hand-off views for chip integration
-# The top's own views are written like the engine's, one corner a session.
-TOP_VIEWS = $(TOP)/rve_top.lef $(TOP)/rve_top_SS.lib $(TOP)/rve_top_TT.lib $(TOP)/rve_top_FF.lib
+# Everything comes from the whole sign-off runs of both levels (ENGINE_OUT,
+# TOP_OUT) and from the files that they judged. Those files must be as the
+# runs saw them, and the sub-make is told never to rebuild them.
 HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_JOBS ?= 4
+SIGNED_OFF = $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE_VIEWS) $(TOP)/final.def $(TOP)/final.gds
+TOP_VIEWS = $(TOP)/rve_top.lef $(TOP)/rve_top_SS.lib $(TOP)/rve_top_TT.lib $(TOP)/rve_top_FF.lib
 
-$(TOP_VIEWS) &: $(TOP)/final.def flow/views.tcl flow/common.tcl $(ENGINE_VIEWS)
+.PHONY: handoff handoff-files handoff-sdc handoff-sdc-bad
+
+handoff:
+	$(PYTHON) flow/handoff_inputs.py $(ENGINE_OUT) $(TOP_OUT) --judged $(SIGNED_OFF)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix -o ,$(SIGNED_OFF)) handoff-files handoff-sdc
+	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF) $(ENGINE_OUT) $(TOP_OUT)
+	@echo "hand-off views in $(HANDOFF)"
+
+# The top's own views are written like the engine's, one corner a session.
+$(TOP)/views.stamp: $(TOP)/final.def FORCE
+	@$(STAMP) $@ $(TOP)/final.def flow/views.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+$(TOP_VIEWS) &: $(TOP)/views.stamp $(TOP)/final.def $(ENGINE_VIEWS)
 	for corner in SS TT FF; do \
 	  $(TOP_ENV) CORNER=$$corner STAGE=views $(LAYOUT) flow/views.tcl \
 	    > $(TOP)/views_$$corner.log 2>&1 || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
 	done
 
-handoff: $(TOP)/final.gds $(TOP_VIEWS) $(ENGINE_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+# Layout, views, netlists and parasitics
+# Netlists and SPEF are the sign-off run's own, which name the same nets.
+# SPEF is given at the slow and the fast corner.
+handoff-files: $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef
 	cp $(TOP)/final.gds $(HANDOFF)/gds/rve_top.gds
+	$(PYTHON) flow/handoff_gds.py $(HANDOFF)/gds/rve_top.gds --top rve_top --block rve_engine --copies 4 \
+	  --out $(HANDOFF)/gds/contents.txt
 	cp $(TOP)/rve_top.lef $(ENGINE)/rve_engine.lef $(HANDOFF)/lef/
-	cp $(TOP)/rve_top_*.lib $(ENGINE)/rve_engine_*.lib $(HANDOFF)/lib/
-	cp $(TOP)/final.v $(HANDOFF)/netlist/rve_top.v
-	cp $(ENGINE)/final.v $(HANDOFF)/netlist/rve_engine.v
-	cp $(TOP)/final.spef $(HANDOFF)/spef/rve_top.spef
-	cp $(ENGINE)/final.spef $(HANDOFF)/spef/rve_engine.spef
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF)"
+	cp $(filter %.lib,$(TOP_VIEWS) $(ENGINE_VIEWS)) $(HANDOFF)/lib/
+	cp $(ENGINE_OUT)/layout/final.v $(HANDOFF)/netlist/rve_engine.v
+	cp $(ENGINE_OUT)/layout/final.pg.v $(HANDOFF)/netlist/rve_engine.pg.v
+	cp $(TOP_OUT)/layout/final.v $(HANDOFF)/netlist/rve_top.v
+	cp $(TOP_OUT)/layout/final.pg.v $(HANDOFF)/netlist/rve_top.pg.v
+	for corner in SS FF; do \
+	  cp $(ENGINE_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/rve_engine_$$corner.spef && \
+	  cp $(TOP_OUT)/parasitics/$$corner.spef $(HANDOFF)/spef/rve_top_$$corner.spef || exit 1; \
+	done
+	$(PYTHON) flow/handoff_ir.py --engine-run $(ENGINE_OUT) --top-run $(TOP_OUT) --engine-lef $(ENGINE)/rve_engine.lef \
+	  --supply $(IR_SUPPLY) --out $(HANDOFF)/ir
+	$(PYTHON) flow/handoff_power.py --run rve_engine $(ENGINE_OUT) --run rve_top $(TOP_OUT) --out $(HANDOFF)/power.txt
+
+# SDC
+# One session of each level, mode and corner reads the project's SDC on the
+# signed-off database and writes the constraints as numbers. A second session
+# times the same database with the written SDC alone, and every worst slack
+# (overall, between registers and at each port) must agree within the
+# tolerance. The written SDC keeps four decimals of a picosecond.
+HANDOFF_RUNS = $(foreach level,rve_engine rve_top,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(level).$(mode).$(corner))))
+SDC_TOLERANCE_PS = 0.1
+run_words = $(subst ., ,$(1))
+handoff_session = LEVEL=$(word 1,$(2)) MODE=$(word 2,$(2)) CORNER=$(word 3,$(2)) BUILD_DIR=$(HANDOFF_WORK) FLOW_THREADS=1 \
+  FINAL_DB=$(if $(filter rve_engine,$(word 1,$(2))),$(ENGINE_OUT),$(TOP_OUT))/layout/final.odb \
+  SPEF=$(if $(filter rve_engine,$(word 1,$(2))),$(ENGINE_OUT),$(TOP_OUT))/parasitics/$(word 3,$(2)).spef \
+  ENGINE_LEF=$(ENGINE)/rve_engine.lef ENGINE_LIB=$(ENGINE)/rve_engine_SS.lib SLACK_TABLE=$(1) \
+  openroad -no_init -exit flow/handoff_sdc.tcl > $(1:.slack=.log) 2>&1 || { tail -5 $(1:.slack=.log); exit 1; }
+
+$(HANDOFF_WORK)/sdc/%.project.slack: flow/handoff_sdc.tcl flow/common.tcl
+	mkdir -p $(@D)
+	SDC_OUT=$(@:.slack=.sdc) $(call handoff_session,$@,$(call run_words,$*))
+$(HANDOFF)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.project.slack flow/handoff_sdc.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/handoff_sdc.py --written $(<:.slack=.sdc) --arrivals $(<:.slack=.sdc).arrivals --slack $< \
+	  --level $(word 1,$(call run_words,$*)) --mode $(word 2,$(call run_words,$*)) \
+	  --corner $(word 3,$(call run_words,$*)) --out $@
+$(HANDOFF_WORK)/sdc/%.handoff.slack: $(HANDOFF)/sdc/%.sdc flow/handoff_sdc.tcl
+	HANDOFF_SDC=$< $(call handoff_session,$@,$(call run_words,$*))
+
+handoff-sdc: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/sdc/$(run).project.slack $(HANDOFF)/sdc/$(run).sdc \
+  $(HANDOFF_WORK)/sdc/$(run).handoff.slack)
+	$(PYTHON) checks/sdc_slack_match.py --tolerance $(SDC_TOLERANCE_PS) \
+	  $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/sdc/$(run).project.slack=$(HANDOFF_WORK)/sdc/$(run).handoff.slack) \
+	  > $(HANDOFF)/sdc/check.txt; status=$$?; cat $(HANDOFF)/sdc/check.txt; exit $$status
+
+# The comparison must fail on a hand-off SDC whose verdict input delay has
+# lost the clock arrival, as a copy of the project's SDC without its helper would.
+SPOILED_RUN = rve_top.func.SS
+handoff-sdc-bad: $(HANDOFF)/sdc/$(SPOILED_RUN).sdc
+	mkdir -p $(HANDOFF_WORK)/bad
+	sed -f tests/cases/handoff_sdc_spoiled.sed $(HANDOFF)/sdc/$(SPOILED_RUN).sdc > $(HANDOFF_WORK)/bad/$(SPOILED_RUN).sdc
+	! cmp -s $(HANDOFF)/sdc/$(SPOILED_RUN).sdc $(HANDOFF_WORK)/bad/$(SPOILED_RUN).sdc
+	HANDOFF_SDC=$(HANDOFF_WORK)/bad/$(SPOILED_RUN).sdc \
+	  $(call handoff_session,$(HANDOFF_WORK)/bad/$(SPOILED_RUN).handoff.slack,$(call run_words,$(SPOILED_RUN)))
+	! $(PYTHON) checks/sdc_slack_match.py --tolerance $(SDC_TOLERANCE_PS) \
+	  $(HANDOFF_WORK)/sdc/$(SPOILED_RUN).project.slack=$(HANDOFF_WORK)/bad/$(SPOILED_RUN).handoff.slack \
+	  > $(HANDOFF_WORK)/bad/check.txt
+	cat $(HANDOFF_WORK)/bad/check.txt
+	grep -q 'FAIL port:vd_ready' $(HANDOFF_WORK)/bad/check.txt
+	@echo "handoff-sdc-bad: the input delay without its clock arrival was caught"
