@@ -162,37 +162,98 @@ from above.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout and collects them in
-``build/handoff/``.
+``make handoff`` collects the views in ``build/handoff/`` from the last whole
+sign-off run of each level. It first checks that every file those runs judged
+(RTL, constraints, DEF, GDS and the engine's views) is unchanged since, and it
+stops on any difference, on a missing run or on a partial one. None of the
+signed-off files is rebuilt by it. Only the top's LEF and Liberty views, the
+SDC files, the IR maps and the tables are written afresh, from the signed-off
+database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 39 39
 
    * - view
-     - contents
-   * - GDS
-     - the block's layout with the engines and macros merged
-   * - LEF
-     - the block's abstract, and the engine's abstract for reference
-   * - Liberty
-     - timing models of the block and of the engine, one per corner (SS, TT
-       and FF), written from the routed and extracted layout without a
-       driver cell on the clock pins; the block's model leaves out the
-       bounds on its clock-domain crossings, which makes it tighter than the
-       block
-   * - netlist
-     - the final Verilog netlist, top and engine
-   * - SPEF
-     - the flow's extraction of the top and of the engine; one set of RC
-       rules serves every corner of ASAP7
-   * - SDC
-     - constraints for ``func`` and ``shift``, with port delays counted from
-       the mean clock arrival at the port registers
+     - what it is for
+     - what it leaves out
+   * - ``gds/rve_top.gds``
+     - the block's layout for the chip assembly, with the four engines merged
+       from their own GDS and the filler cells placed; ``gds/contents.txt``
+       lists what the file holds
+     - the layouts of ``fakeram_256x128`` and ``fakeregfile_64x64``, which
+       stay black boxes because the kit ships none. There is no metal density
+       fill. DRC ran on a sample of windows (48 of the engine's 240 and 324 of
+       the top's 1,617), and LVS traced the wires to the cells' pins without
+       device extraction, because ASAP7 has no LVS deck
+   * - ``lef/rve_top.lef``
+     - the abstract for placing the block and joining its pins at the chip,
+       with the supply pins on its M9 straps
+     - the inside of the block, which is one obstruction on every layer from
+       M1 to M9, so that no chip wire crosses it
+   * - ``lef/rve_engine.lef``
+     - the engine's abstract, the very file the top was built and timed with,
+       for reference
+     - not needed to place ``rve_top``
+   * - ``lib/rve_top_SS.lib``, ``_TT``, ``_FF``
+     - timing models of the block at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+       FF (0.77 V, 0 C), each written in a session of its own corner from the
+       routed and extracted layout, without a driver cell on the clock pins
+     - crosstalk, which no check analysed. Paths through the SRAMs rest on
+       their typical-only views, with a 10% derate at every corner. The bounds
+       on the clock-domain crossings are left out, which makes the model
+       tighter than the block
+   * - ``lib/rve_engine_SS.lib``, ``_TT``, ``_FF``
+     - the engine's timing models, with the pin capacitances and arcs the top
+       was timed with (their checksums are those of the top's sign-off run)
+     - as for the block's models
+   * - ``netlist/rve_top.v``, ``rve_engine.v``
+     - the routed netlists of the sign-off runs, for gate-level simulation,
+       equivalence and flat timing. Link ``rve_engine.v`` under the top's four
+       ``rve_engine`` instances. The ``.pg.v`` files add the supply pins
+     - filler and tap cells, which have no logic
+   * - ``spef/rve_top_SS.spef``, ``_FF``, ``rve_engine_SS.spef``, ``_FF``
+     - the sign-off runs' own extraction, net for net with the netlists, for
+       the slow and the fast corner. Read the engine's file once for each
+       instance, with ``read_spef -path u_engine0`` and so on
+     - nothing at the corners named, but ASAP7 has one set of RC rules, so the
+       two corners' files are the same. They hold coupling capacitance, but
+       no check analysed crosstalk
+   * - ``sdc/LEVEL.MODE.CORNER.sdc``
+     - constraints of ``func`` and ``shift`` for each level at SS, TT and FF,
+       readable by any SDC reader without this repository. The port delays
+       are numbers counted from the clock edge at the clock pin. Each adds or
+       takes off the clock's arrival at the level's port registers on this
+       layout, given at the head of the port delays. ``sdc/check.txt`` shows
+       that timing the signed-off database with these files gives the same
+       worst setup and hold slack, overall and at every port, as the project's
+       own constraints, within 0.1 ps
+     - they hold for this layout only, because the arrivals are those of its
+       clock tree. They assume propagated clocks
+   * - ``ir/``
+     - static IR drop at 1.25 times the peak workload's power, per rail, for
+       the engine, the top and flat, as pictures (``.png``) and as tables of
+       the worst drop in each 2 um square (``.csv``). ``ir/summary.txt`` gives
+       the worst point of each against its limit, and the bench run and time
+       window whose activity (``rve_engine.activity.tcl``,
+       ``rve_top.activity.tcl``) set the power
+     - dynamic drop, the bumps and the chip's own supply network, and current
+       density, for which ASAP7 states no limit. The SRAM power under it is an
+       estimate
+   * - ``power.txt``
+     - the SRAM power figures and each level's power at the peak workload at
+       TT, all marked as estimates
+     - glitch power, because the activity comes from a run without cell
+       delays
+   * - ``MANIFEST.txt``, ``SHA256SUMS``
+     - the commit, the verdict of each level's sign-off run and a checksum of
+       every file
+     -
 
-``SHA256SUMS`` in the same folder lists every file. The drop maps of each
-level stay with the sign-off runs (``build/signoff/*/ir``), since they are
-large and are rebuilt with every run.
+Note that the sign-off runs add the stated SRAM figure (2.5 mW a bank, 1.5 mW
+the queue) to what the macro's own Liberty model gives, which is about as much
+again. The power and IR figures therefore count each SRAM at about twice the
+stated estimate, and ``power.txt`` shows both parts.
 
 Sign-off state
 ==============
