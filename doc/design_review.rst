@@ -231,7 +231,9 @@ clear or core reset becomes the run's ``verdict_latency_cycles``, and
 ``LAT_MAX`` must equal it wherever the testbench reads it and at the end of
 every run. The probe reaches inside the design, which the sign-off bench may
 not do because it also runs on the netlists, so it runs the twelve runs of the
-bench lists on the RTL with ``rve_latency_tb`` as its top. In the last runs
+bench lists on the RTL with ``rve_latency_tb`` as its top (``make
+check-latency``, which CI and ``make signoff`` run, and which must fail on a
+collector that reports one cycle short). In the runs at commit 762376b
 every uncontended verdict kept to those bounds, and ``LAT_MAX`` agreed with
 the measurement in every run. The verdict counts cover the whole run, and
 the two latency columns start again where a run clears ``LAT_MAX`` (``ahb``)
@@ -347,7 +349,7 @@ and 19 of 20 (27 and 18 before).
    * - top
      - ``rve_collect.sv:65``
      - bit 2 of the stream skid's age is stuck at 1
-     - argument 4
+     - register removed (note 4)
    * - engine
      - ``rve_slot.sv:381``
      - slot 1, content 1: the touch test of a lane 3 end after lane 0 and
@@ -370,7 +372,7 @@ and 19 of 20 (27 and 18 before).
    * - engine
      - ``rve_engine_verdict.sv:34``
      - bit 1 of the spare register's age is stuck at 1
-     - argument 4
+     - register removed (note 4)
 
 The span mutant is a single bit. The slot reads the flag span >= 7 of a
 content only when two ends of the content before it lie exactly 8 bytes
@@ -410,5 +412,7 @@ fixes.
 4. A verdict that waited in the collector's stream skid register or in the
    engine's spare register always counts as contended, and the collector
    reads the age only of uncontended verdicts. The age that those registers
-   carry reaches the engine's ``vrd_age`` port but never ``LAT_MAX`` or a pin
-   of the block.
+   carried reached neither ``LAT_MAX`` nor a pin of the block, so the
+   registers served no function and were taken out of the RTL, together with
+   the age step of a held engine port. The design was not changed for the
+   mutants themselves, which only showed that the registers did nothing.
