@@ -375,6 +375,61 @@ macros included, with the utilization of the core.
      - 0
      - as T4 and E2
      - `rebuild_check`_
+   * - E3
+     - e793591
+     - engine
+     - final
+     - +92.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 10,702 um² (51%)
+     - `registered_ready`_
+   * - T5
+     - b15faeb
+     - top
+     - final
+     - +37.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 102,964 um² (66%)
+     - `registered_ready`_
+   * - T6
+     - 205d8db
+     - top
+     - global route
+     - -130.9
+     - n/a
+     - n/a
+     - 3,319
+     - n/a
+     - 102,727 um² (66%) at the tree
+     - `registered_ready`_
+   * - E4
+     - 762376b
+     - engine
+     - final
+     - +103.1
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 10,720 um² (51%)
+     - `registered_ready`_
+   * - T7
+     - 762376b
+     - top
+     - final
+     - +43.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 102,921 um² (67%)
+     - `registered_ready`_
 
 The top's area includes the engines' abstracts and the 25 SRAMs, and its
 utilization is taken over its core.
@@ -935,3 +990,93 @@ sign-off tools. The dry run's buffers were neither routed nor timed, and the
 glitch on ``rst_n`` and ``hresetn`` was not looked at beyond the router's
 figure. Couplings come from the flow's extraction rules at one corner. The
 item stays open.
+
+.. _registered_ready:
+
+registered_ready
+----------------
+
+The ready of the verdict path was registered after the RTL freeze (the
+collector's stream skid registers, the engine's spare register and a latency
+monitor that reads ``vd_ready`` from a flip-flop). The engine's worst setup
+path no longer starts at ``vrd_ready``: in E3 it is ``scan_en`` into the slot
+clock gates, and the flow's final setup rose from the +54.1 ps of R1 to
++92.1 ps. A slack run of sign-off on E3 read +102.2 ps setup and +12.2 ps
+hold.
+
+The first top of that netlist stopped at the clock tree stage. ``test_mode``
+is under case analysis, so the limit repair passed over its net, which runs
+from the south pin across the spine, and the stage refused to go on. The
+clock tree stage now buffers the nets behind case-analysis ports too (T5).
+T5 then reached +37.1 ps, and sign-off's slack run read +35.6 ps setup and
++9.0 ps hold, with the worst paths from the ``pf_*`` pins into the ingress
+skid registers.
+
+Two more changes came before the next top. The engine's core grew to 4,266
+sites with the larger netlist, past the outline frozen with the RTL, so the
+floorplan now keeps the frozen 4,259 sites (48.1% of them taken). The crossbar
+registers were held north and south of the banks (`crossbar_registers`_). On
+that layout T6 stopped at global route:
+
+::
+
+   Startpoint: u_payload_buffer.read_valid[0]$_DFF_P_
+   Endpoint: u_payload_buffer.pbr_rsp_data[140]$_DFF_P_
+     551.8  clock network delay (propagated)
+   ... 20 buffers on the select tree, AO332, OR3, 5 buffers
+    -130.9  slack (VIOLATED)
+
+One ``read_valid`` and ``read_engine`` register pair per bank drove the
+multiplexer selects of all four engines, so each select tree spanned both
+crossbar zones across the 84 um of the banks, through the congested gap. The
+RTL now registers the select once per engine and bank (32 registers for 24),
+so each copy drives only its own engine's 128 bits. The age registers of
+verdicts held in a skid or spare register, which reached no output, were
+taken out at the same time. E4 and T7 are that RTL through the whole flow:
+
+.. list-table:: Flow at SS setup and SS or FF hold (ps); sign-off's slack run where named
+   :header-rows: 1
+
+   * - run
+     - place
+     - clock tree
+     - global route
+     - final
+     - sign-off slack run
+   * - E3
+     - +102.7
+     - +84.8
+     - +72.9
+     - +92.1 / +12.7
+     - +102.2 / +12.2
+   * - E4
+     - +53.7
+     - +90.3
+     - +77.2
+     - +103.1 / +13.7
+     - +102.9 / +13.1
+   * - T5
+     - +80.4
+     - +43.7
+     - +34.7
+     - +37.1 / +10.2
+     - +35.6 / +9.0
+   * - T6
+     - +15.1
+     - +46.3
+     - -130.9
+     - stopped
+     -
+   * - T7
+     - +49.7
+     - +35.1
+     - +20.0
+     - +43.7 / +10.8
+     - +48.4 / +10.2
+
+T7's worst setup paths are again the ``pf_beat_data`` pins into the ingress
+skid registers, with the crossbar paths clear of them. Its global route ends
+its rounds with 1,320 tracks of overflow, which the detailed router clears
+with no violation left. The outlines of E4 and T7 are those frozen with the
+RTL (232.146 x 93.96 um and 484.272 x 322.92 um), and the bump file that the
+top's floorplan writes is unchanged.
