@@ -11,6 +11,15 @@ set block [ord::get_db_block]
 
 set_level_layers_and_cells
 
+# The engines' timing views give their outputs later and slower than flat
+# timing does: at FF the verdict register reached the collector 53 ps later
+# through the view (a 155 ps arc against 132 ps, and a slow output slew),
+# which hid a hold miss of 0.9 ps that only flat timing showed. The top's
+# repair therefore takes the engines' arcs 40% early, for hold alone.
+if {$level eq "rve_top"} {
+  set_timing_derate -early -data -cell_delay 0.6 [get_cells u_engine*]
+}
+
 # Sign-off read hold on the port paths up to 8 ps tighter than this
 # extraction does, so hold gets a margin of 10 ps here, as in the earlier
 # stages. Slew was mended before routing.
