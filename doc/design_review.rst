@@ -314,9 +314,17 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, at
 each level. The draw follows the RTL text, so the same mutants were drawn
-before and after the tests below were added. With them the top catches 28 of
+before and after the tests below were added. With them the top caught 28 of
 30 and 18 of 20 in control logic (26 and 18 before), and the engine 30 of 30
-and 19 of 20 (27 and 18 before).
+and 19 of 20 (27 and 18 before). The table lists the survivors of that draw
+and what answers each.
+
+The RTL changed after that (the crossbar select registers and the removal of
+the held verdicts' ages), so the clean sign-off runs drew anew. There the top
+caught 28 of 30 and 20 of 20, two more in control logic being proved
+equivalent, and its survivors were ``rve_csr.sv:269`` and ``rve_slot.sv:315``
+again, both answered by notes 1 and 2. The engine caught 30 of 30, three more
+proved equivalent, and 20 of 20 (runs S5 and S6 in the run table).
 
 .. list-table::
    :header-rows: 1

@@ -45,17 +45,19 @@ our port registers see the same edge.
      - TT, 0.7 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``clk``
-     - 442 ps
-     - 329 ps
-     - 265 ps
+     - 419 ps
+     - 311 ps
+     - 250 ps
    * - ``hclk``
-     - 132 ps
-     - 99 ps
-     - 81 ps
+     - 151 ps
+     - 112 ps
+     - 90 ps
 
 These figures are the mean clock arrivals at the port registers that the
-sign-off run of the routed block (S4 in the run table) reported, with the
-block's clock pins driven by a BUFx4.
+sign-off run of the routed block (S8 in the run table, commit ade7f7e)
+reported, with the block's clock pins driven by a BUFx4. The port registers
+of ``clk`` lie within 43 ps of that mean at SS, 28 ps at TT and 20 ps at FF
+(the limit is 55.5 ps), and those of ``hclk`` within 2 ps.
 
 Port budgets
 ============
@@ -113,7 +115,10 @@ synchronizer. There are 20 chains, and none of them mixes clock domains.
 
 For shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 10 ns (100 MHz). The clock gates are then open and the SRAMs are not accessed.
-The longest chain is estimated at about 1,500 flip-flops, about 15 us per load.
+The engine chains hold 1,419 or 1,420 flip-flops each, the top's three core
+chains 1,499 each and its ``hclk`` chain 94, so the longest load takes 1,499
+shifts, 15 us at 10 ns (check C3 of the run table, which shifted every chain
+with no wrong bit).
 Only scan shift is timed as a mode of the block. Capture timing is left to the
 chip's test plan.
 
@@ -258,8 +263,11 @@ stated estimate, and ``power.txt`` shows both parts.
 Sign-off state
 ==============
 
-The last whole sign-off run of each level passed every check, and the
-project's own checks passed on those runs. The block is not yet declared
-signed off, because those runs were made level by level and not by one
-rebuild from a clean checkout. The README lists what remains open. The SRAM
-power figures remain estimates whatever the sign-off result.
+One ``make signoff`` from a clean clone of commit ade7f7e rebuilt both levels
+and gave SIGNOFF PASS for the engine (S7) and the top (S8), and the project's
+own checks passed on them (C3). At the peak workload at TT an engine takes
+28.1 mW and the block 169.0 mW, SRAM estimates included. The static drop at
+that power is 0.39% in an engine against its share of 0.6% and 1.67% in the
+top's grid against 1.8%, and flat at 1.25 times peak it is 2.12% against 3%.
+The README lists what remains open. The SRAM power figures remain estimates
+whatever the sign-off result.

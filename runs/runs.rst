@@ -430,6 +430,72 @@ macros included, with the utilization of the core.
      - 0
      - 102,921 um² (67%)
      - `registered_ready`_
+   * - S5
+     - 3e551d1
+     - engine
+     - sign-off (clean clone)
+     - +102.9
+     - 0
+     - +13.1
+     - n/a
+     - 0
+     - 5,018 um² cells
+     - `clean_signoff`_
+   * - S6
+     - 3e551d1
+     - top
+     - sign-off (clean clone)
+     - +48.4
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 3,973 um² cells
+     - `clean_signoff`_
+   * - C2
+     - 3e551d1
+     - flat
+     - sign-off parasitics
+     - +76
+     - 0
+     - -0.9 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - `clean_signoff`_
+   * - S7
+     - ade7f7e
+     - engine
+     - sign-off (clean clone)
+     - +102.9
+     - 0
+     - +13.1
+     - n/a
+     - 0
+     - 5,018 um² cells
+     - `clean_signoff`_
+   * - S8
+     - ade7f7e
+     - top
+     - sign-off (clean clone)
+     - +38.7
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 4,069 um² cells
+     - `clean_signoff`_
+   * - C3
+     - ade7f7e
+     - flat
+     - sign-off parasitics
+     - +75
+     - 0
+     - +10 (+2 at ports)
+     - n/a
+     - n/a
+     - n/a
+     - `clean_signoff`_
 
 The top's area includes the engines' abstracts and the 25 SRAMs, and its
 utilization is taken over its core.
@@ -1080,3 +1146,105 @@ its rounds with 1,320 tracks of overflow, which the detailed router clears
 with no violation left. The outlines of E4 and T7 are those frozen with the
 RTL (232.146 x 93.96 um and 484.272 x 322.92 um), and the bump file that the
 top's floorplan writes is unchanged.
+
+.. _clean_signoff:
+
+clean_signoff
+-------------
+
+``make signoff`` ran twice from a clean clone, each time with ``build/`` a
+link to an empty cache folder, ``THREADS=8`` and ``SIGNOFF_FLAGS=--record``.
+It builds both levels from the RTL to GDS, signs off the engine and then the
+top, and runs the project's checks on their netlists and parasitics.
+
+The first run, at commit 3e551d1, gave SIGNOFF PASS at both levels (S5 and
+S6), and its checks (C2) stopped at flat timing:
+
+::
+
+   mode   corner  setup ns   hold ns  ports setup  ports hold
+   func   SS         0.076     0.002        0.076       0.002  ok
+   func   FF         0.418    -0.001        0.212      -0.001  FAIL
+   shift  SS         0.852     0.002        0.852       0.002  ok
+   shift  FF         0.975    -0.001        0.975      -0.001  FAIL
+
+   Startpoint: u_engine3/u_verdict.vrd_data[10]$_DFFE_PP_
+   Endpoint: u_collect.stream_skid_data[106]$_DFF_P_
+         -0.9   slack (VIOLATED)
+
+The scan and four-state reset checks had passed before it, and the remaining
+checks, run by hand on the same outputs, passed too (flat IR 2.116% worst at
+1.25 times peak, SLVT 0.6% and 0.5%, clock balance, lane-register latency).
+The path is new: the collector's stream skid registers came with the
+registered verdict ready. Timed at the top through the engine's FF view, the
+same path read +52.5 ps:
+
+::
+
+   flat:  u_engine3/.../vrd_data[10] CLK->QN, INV, output buffer   132 ps from the engine's clk pin
+          remap10645/Y (AO22x1)                                    13.8 ps
+   view:  u_engine3/vrd_data[10] (rve_engine)                      155.0 ps
+          remap10645/Y (AO22x1)                                    39.5 ps
+
+The view's arc is 23 ps slower than flat timing, and its output slew slows
+the next gate by another 26 ps, so the top's hold repair never saw this path.
+A first fix raised the top's hold margin from 10 to 20 ps. It added hold
+buffers elsewhere and left this path at -0.9 ps, as the view predicted. The
+fix that we kept derates the engines' data arcs to 60% early in the top's ECO
+rounds (``flow/eco.tcl``), for hold repair alone. On that layout sign-off's
+slack run read +38.7 ps setup and +10.2 ps hold at the top, and flat timing
++10 ps hold inside and +2 ps at the ports.
+
+The second run, at commit ade7f7e, is the one that the README reports:
+
+.. list-table:: Clean run at ade7f7e, 4,477 s in all
+   :header-rows: 1
+
+   * - check
+     - engine (S7)
+     - top (S8)
+   * - verdict
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed, levels included
+   * - setup at SS, hold at FF
+     - +102.9 ps, +13.1 ps
+     - +38.7 ps, +10.2 ps
+   * - static IR drop at peak (limit)
+     - 0.39% VSS, 0.38% VDD (0.6%)
+     - 1.67% VDD, 1.30% VSS (1.8%)
+   * - power at the peak workload, TT
+     - 28.1 mW
+     - 169.0 mW, engines included
+   * - clock skew at the port registers, SS
+     - 17.3 ps
+     - 43.3 ps
+   * - mutants, all and control
+     - 30 of 30 (3 equivalent), 20 of 20
+     - 28 of 30, 20 of 20 (2 equivalent)
+   * - line and branch coverage
+     - 100%, 100%
+     - 99.7%, 99.5%
+   * - goals
+     - outline 21,812 um²
+     - pass interval 380, read rate 15.79, latency 7, outline 156,381 um²
+
+The four goals with a bound at the top (pass interval, read rate, verdict
+latency and outline) were all judged. The project's checks on these runs (C3)
+all passed: 20 scan chains shifted with no wrong bit (the longest 1,499
+flip-flops), no control output was unknown after reset at either level, flat
+timing read +75 ps setup at SS and +10 ps hold at FF (+2 ps at the ports),
+flat IR at 1.25 times peak 2.12% worst against 3%, the SLVT share 0.6% and
+0.5%, the clock balance within its window at SS and FF, and the lane-register
+latency probe agreed with ``LAT_MAX`` in all twelve runs. The lock check was
+not applicable in the clean clone, which has no locked copy beside it, and
+``signoff lock`` passes in the working checkout. The sign-off reports are
+excerpted in ``runs/excerpts/rve_engine.signoff3.txt``,
+``rve_top.signoff3.txt`` and ``checks_final.txt``, and the figures are in
+``runs/signoff.csv``, written by ``--record``.
+
+The engine of the second run is byte for byte that of the first (the same
+final DEF), so its figures are the same. The top changed only through the
+ECO rounds, and its setup fell from +48.4 to +38.7 ps because the hold
+buffers after the engines' ``vrd_valid`` lengthen the path into the latency
+monitor.
+
