@@ -1248,3 +1248,55 @@ ECO rounds, and its setup fell from +48.4 to +38.7 ps because the hold
 buffers after the engines' ``vrd_valid`` lengthen the path into the latency
 monitor.
 
+.. _drc_windows:
+
+drc_windows
+-----------
+
+Sign-off runs the kit's DRC deck on a sample of the die's windows, 48 of the
+engine's 240 and 324 of the top's 1,617, and ``--seed`` draws others. We ran
+further draws with ``signoff run --only drc --seed N``, each with its own
+``--out``, on the final GDS of the same layouts as S7 and S8 (the DEFs are
+byte for byte those of the clean run, and the GDS files differ only in their
+time stamps). ``flow/drc_windows.py`` places each drawn clip on the window
+grid and counts the union:
+
+.. list-table:: DRC windows covered (``flow/drc_windows.py --def``)
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows covered
+     - windows with logic cells covered
+     - violations
+   * - engine
+     - S7 and seeds 2 to 15 (15 draws of 48)
+     - 125 of 240 (52%)
+     - 113 of 127 (89%)
+     - 0
+   * - top
+     - S8 and seeds 2 and 4 (3 draws of 324)
+     - 613 of 1,617 (38%)
+     - 255 of 361 (71%)
+     - 0
+
+A clip whose busiest layer does not centre on its window can land on the
+same grid cell as another, so the counts are lower bounds (S8's 324 clips
+gave 316 cells).
+
+
+The draws favour windows with cells in them, so further seeds mostly drew
+windows already checked, and the engine's coverage levelled off near half of
+the die. Its uncovered windows are mostly the empty east end of the core,
+which holds only fill and taps, and the rule macros, which are black boxes.
+A draw at the top takes about 55 minutes, so the top got two further draws.
+More than half of the top's die lies over the four engines, whose layout is
+the engine's own GDS and is sampled by the engine's draws.
+No draw found a violation. Each run also set aside the markers of the rules
+that stock blocks break (about 24,000 in the engine's draws and 240,000 in
+the top's), as sign-off does.
+
+Not checked: the windows that no draw reached, 115 of the engine's 240 and 1,004 of the
+top's 1,617, among them 14 engine windows and 106 top windows that hold logic
+cells. The top does not reach most of its windows, so DRC coverage stays an
+open item.

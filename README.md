@@ -10,75 +10,84 @@ verdict collector and an AHB-Lite register port, 25 SRAM macros in all.
 
 ![The top level as routed: four mirrored engines around the payload-buffer spine](doc/images/rve_top.png)
 
-Both levels are routed to GDS. The last whole sign-off run of each gave
-SIGNOFF PASS (S3 for `rve_engine`, S4 for `rve_top`), and the project's own
-checks pass on those runs (C1). **The block is not yet declared signed
-off**, because these runs were made level by level, not by one
-`make signoff` from a clean checkout of the last commit. The last commit's
-flow rebuilds the very same layouts (run R1). The open items are listed below. No sign-off check is failing, so
-there is no `signoff/pending` list.
+Both levels are routed to GDS. One `make signoff` from a clean clone of
+commit ade7f7e, with `build/` a link to an empty cache folder, rebuilt both
+levels from the RTL to GDS and gave **SIGNOFF PASS** for `rve_engine` (run
+S7) and for `rve_top` (run S8), and the project's own checks passed on those
+layouts (run C3). The open items below are the limits of what these checks
+cover. No check is failing, so there is no `signoff/pending` list.
 
 ## Targets and results
 
-Figures come from the runs named, which `runs/runs.rst` records, with the
-commit each ran at and the commit whose flow built its layout. S3 is the
-whole sign-off of the engine and S4 that of the top.
-C1 is `make checks CHECK_STAGE=final`, the project's own checks on the
-netlists and parasitics of S3 and S4.
+Every figure below comes from that one run, which `runs/runs.rst` records
+(record `clean_signoff`): S7 is its sign-off of the engine, S8 that of the
+top and C3 its `make checks CHECK_STAGE=final`, all at commit ade7f7e.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +69.8 ps | S3 | dff3d87, layout 7952ec9 |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +83.5 ps | S4 | 31ea2b0, layout dd74d3a |
-| hold, every mode and corner, engine | >= 0 | +12.9 ps (FF) | S3 | dff3d87, layout 7952ec9 |
-| hold, every mode and corner, top | >= 0 | +12.0 ps (FF) | S4 | 31ea2b0, layout dd74d3a |
-| flat timing across the hierarchy, both modes | >= 0 | +97 ps setup (SS), +11 ps hold (FF) | C1 | 9d2f876 on S3 and S4 |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S3, S4 | dff3d87 and 31ea2b0 |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S3, S4 | dff3d87 and 31ea2b0 |
-| verdict latency | at most 9 cycles | 7 | S3, S4 | dff3d87 and 31ea2b0 |
-| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S3 | dff3d87, layout 7952ec9 |
-| static IR drop, top | 1.8% | 1.69% (VDD), 1.29% (VSS) | S4 | 31ea2b0, layout dd74d3a |
-| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C1 | 9d2f876 on S3 and S4 |
-| power, peak workload, TT | none | 28.1 mW an engine, 169.6 mW the block (SRAMs estimated) | S3, S4 | dff3d87 and 31ea2b0 |
-| clock skew at port registers | 55.5 ps | 22.7 ps engine, 19.0 ps top | S3, S4 | dff3d87 and 31ea2b0 |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,795 | S3 | dff3d87, layout 7952ec9 |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,477 | S4 | 31ea2b0, layout dd74d3a |
-| engine utilization | 48% at the floorplan | 48% floorplanned, 50.7% placed | S3 | dff3d87, layout 7952ec9 |
-| channel between engines | at most 12 um | 10 um | T4 | dd74d3a |
-| SLVT share | at most 28% | 0.4% engine, 2.0% top | C1 | 9d2f876 on S3 and S4 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 at each level | S3, S4 | dff3d87 and 31ea2b0 |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S3, S4 | dff3d87 and 31ea2b0 |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S3, S4 | dff3d87 and 31ea2b0 |
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +102.9 ps | S7 |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +38.7 ps | S8 |
+| hold, every mode and corner, engine | >= 0 | +13.1 ps (FF) | S7 |
+| hold, every mode and corner, top | >= 0 | +10.2 ps (FF) | S8 |
+| flat timing across the hierarchy, both modes | >= 0 | +75 ps setup (SS), +10 ps hold (FF), +2 ps at the ports | C3 |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S7, S8 |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S7, S8 |
+| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`, equal to the lane-register measurement of C3) | S8, C3 |
+| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S7 |
+| static IR drop, top | 1.8% | 1.67% (VDD), 1.30% (VSS) | S8 |
+| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C3 |
+| power, peak workload, TT | none | 28.1 mW an engine, 169.0 mW the block (SRAMs estimated) | S7, S8 |
+| clock skew at port registers | 55.5 ps | 17.3 ps engine, 43.3 ps top (SS) | S7, S8 |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S7 |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,859 | S8 |
+| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S7, S8 |
+| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S7 |
+| channel between engines | at most 12 um | 10 um | S8 |
+| SLVT share | at most 28% | 0.6% engine, 0.5% top | C3 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S7, S8 |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S7, S8 |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S7, S8 |
+
+Since the runs before this one, the verdict handshake was registered (the
+ready of the verdict stream comes from a flip-flop, with skid registers at
+the engine's port and in the collector), the crossbar's read-bus registers
+are held by the bank gap and checked by the floorplan check, the lane
+registers' latency is measured by a check of its own, and each surviving
+mutant has a directed case or a written argument (Design review, section
+Mutants).
 
 ## Open items
 
 Each item below was seen in a run or found by reading, and none of them is
-a failed sign-off check. A check that fails in a later run goes into
-`signoff/pending` with its figure.
+a failed sign-off check.
 
 | item | figure or state | source |
 |---|---|---|
-| A whole `make signoff` from a clean checkout of the last commit | not run. S3 and S4 ran on layouts built at dd74d3a; the flow of the last commit rebuilt both levels to final DEFs byte for byte equal to those (run R1) | `runs/runs.rst` |
-| DRC coverage | the kit's deck ran on a sample of windows, 48 of the engine's 240 and 324 of the top's 1,617, with the markers of rules that stock blocks break set aside | S3, S4 notes |
-| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S3, S4 notes |
-| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power (2.5 mW a bank, 1.5 mW the queue at an access every cycle) is an estimate | S3, S4 notes |
-| Crosstalk | no sign-off check covers it; the router's own crosstalk repair was turned off because it buffered thousands of nets | `runs/runs.rst`, eco_rounds |
-| Size | about 132,000 cells as synthesized (4 x 28,795 + 16,477), against about 113,000 estimated; each level stays within its ceiling | S3, S4 size |
-| `vd_ready` and `vrd_ready` | each drives register enables through logic before any flip-flop, where the interface asks for a flip-flop at every input pin; the engine's worst setup path (+69.8 ps) starts at `vrd_ready` | S3 slack, RTL |
-| Mutant margin | 27 of 30 at each level against 26; three survivors each, listed in the sign-off notes. A directed case aimed at the span survivor in `rve_rule_decode` (ends of "a" at bytes 0, 2 and 8, then "b" at distance 20 and within 21) passed on the design but did not catch it, so it was not kept; the survivor still needs a test | S3, S4 mutants |
-| Five slots | the latency bound at five slots (+9) is derived only; the bench runs three slots | design review R2 |
-| Crossbar registers | the specification places the read-bus registers by the bank gap; no script holds the layout to it | specification |
+| DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 613 of the top's 1,617 (255 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
+| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S7, S8 notes |
+| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S7, S8 notes, hand-off power table |
+| Crosstalk | no sign-off check covers it. On the trial layouts of the registered ready (E3, T5), the router's own estimate flags nothing in the engine, would add 2,980 buffers at the top, and with its crosstalk terms on reads setup at -41.7 ps (engine) and -258.6 ps (top, the engines' verdicts into the collector over the banks) | `runs/runs.rst`, record `crosstalk` |
+| Engine timing views at FF | the engine's FF view gives its outputs about 50 ps later than flat timing, which hides hold misses at the top. The top's ECO derates the engines' arcs to 60% early for hold, and only flat timing (C3) shows the hold across the boundary | `runs/runs.rst`, record `clean_signoff` |
+| Top global route | the top's global route ends its rounds with about 1,300 tracks of overflow, which the detailed router clears with no violation | `runs/runs.rst`, record `registered_ready` |
+| Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S7, S8 size |
+| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S8 mutants, design review section Mutants |
+| Five slots | the latency bound at five slots (+9) is derived only; the testbench runs three slots | design review R2 |
+| Hand-off and release | `make handoff` is written and was tried on earlier runs, but has not been run on S7 and S8, and release 1.0 is not made | `doc/integration.rst` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 4e008a0, the last to touch `rtl/`. Any later
-change needs a reason from a sign-off report, a review or a failing test, and
-names it in its commit. The outline as placed joins the limits with it:
+The RTL was frozen at commit 4e008a0. Three changes came after it, each with
+its reason in its commit: the registered verdict ready (e793591, for the
+interface's rule of a flip-flop at every input), one crossbar select register
+per engine (89d6070, for a set-up miss at the top's global route) and the
+removal of the held verdicts' ages, which reached no output (59087d1). The
+outline as placed at the freeze is kept as the limits' goal, and the engine's
+floorplan holds its core at the frozen width:
 
-| level | die | core | utilization as placed |
+| level | die | core | utilization |
 |---|---|---|---|
-| `rve_engine` | 232.146 x 93.96 um (21,812 um²) | 229.986 x 91.8 um (21,113 um²) | 50.7% of the core, cells and macros |
-| `rve_top` | 484.272 x 322.92 um (156,381 um²) | rows of the spine 482.112 x 120.96 um (58,316 um²) | cells 3,947 um² and macros 98,720 um², 66% of the die |
+| `rve_engine` | 232.146 x 93.96 um (21,812 um²) | 229.986 x 91.8 um (21,113 um²) | 48.1% floorplanned, 51% as routed, cells and macros |
+| `rve_top` | 484.272 x 322.92 um (156,381 um²) | rows of the spine 482.112 x 120.96 um (58,316 um²) | cells and macros 67% of the die as routed |
 
 ## Building and testing
 
@@ -91,7 +100,12 @@ engine through routing and the top through placement, proves the placed
 engine equal to its RTL, holds the constraints of both levels to the
 specification's limits and checks the floorplan, scan and bump targets.
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
-sign-off, engine first, then the top, then the project's own checks.
+sign-off, engine first, then the top, then the project's own checks. The run
+that the table above reports was made from a clean clone as
+
+    git clone REPOSITORY rve && cd rve
+    ln -s /path/to/an/empty/cache/folder build
+    make signoff THREADS=8 SIGNOFF_FLAGS=--record
 `make handoff` collects the views for chip integration in `build/handoff/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
@@ -106,7 +120,7 @@ names (`tools/README.rst` lists their versions and which step each runs).
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and GDS stages |
-| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, IR per rail, SLVT share, clock balance |
+| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, IR per rail, SLVT share, clock balance, latency at the lane registers |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, a record of each run that decided something, and excerpts of the sign-off reports |
