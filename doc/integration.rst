@@ -263,6 +263,11 @@ stated estimate, and ``power.txt`` shows both parts.
 Sign-off state
 ==============
 
+.. figure:: images/ir_flat_VDD.png
+
+   Static drop on VDD at 1.25 times peak power, flat, from run C3 (the scale
+   runs to 3%). The other maps are ``doc/images/ir_*.png``.
+
 One ``make signoff`` from a clean clone of commit ade7f7e rebuilt both levels
 and gave SIGNOFF PASS for the engine (S7) and the top (S8), and the project's
 own checks passed on them (C3). At the peak workload at TT an engine takes

@@ -1242,6 +1242,13 @@ excerpted in ``runs/excerpts/rve_engine.signoff3.txt``,
 ``rve_top.signoff3.txt`` and ``checks_final.txt``, and the figures are in
 ``runs/signoff.csv``, written by ``--record``.
 
+``make handoff`` then ran in the same clone on S7 and S8. It found every file
+that the two runs judged unchanged, wrote the top's views and the SDC of each
+level, mode and corner, and timed each database with its hand-off SDC within
+0.0 ps of the project's constraints at every port (worst setup +38.7 ps and
+hold +10.2 ps at the top, as S8). Its IR maps are committed as
+``doc/images/ir_*.png``.
+
 The engine of the second run is byte for byte that of the first (the same
 final DEF), so its figures are the same. The top changed only through the
 ECO rounds, and its setup fell from +48.4 to +38.7 ps because the hold

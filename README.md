@@ -72,7 +72,7 @@ a failed sign-off check.
 | Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S7, S8 size |
 | Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S8 mutants, design review section Mutants |
 | Five slots | the latency bound at five slots (+9) is derived only; the testbench runs three slots | design review R2 |
-| Hand-off and release | `make handoff` is written and was tried on earlier runs, but has not been run on S7 and S8, and release 1.0 is not made | `doc/integration.rst` |
+| Release | `make handoff` ran on S7 and S8 in the same clone and wrote every view, its hand-off SDC timing within 0.1 ps of the project's constraints in all twelve level, mode and corner sessions; release 1.0 (`--release` and the hand-off from one run of the release commit) is not made | `doc/integration.rst`, record `clean_signoff` |
 
 ## RTL freeze
 
