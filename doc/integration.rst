@@ -265,7 +265,8 @@ Sign-off state
 
 .. figure:: images/ir_flat_VDD.png
 
-   Static drop on VDD at 1.25 times peak power, flat, from run C3 (the scale
+   Static drop on VDD at 1.25 times peak power, flat, from the hand-off of S7
+   and S8, equal to run C3 (the scale
    runs to 3%). The other maps are ``doc/images/ir_*.png``.
 
 One ``make signoff`` from a clean clone of commit ade7f7e rebuilt both levels
