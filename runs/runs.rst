@@ -1282,9 +1282,9 @@ grid and counts the union:
      - 113 of 127 (89%)
      - 0
    * - top
-     - S8 and seeds 2 and 4 (3 draws of 324)
-     - 613 of 1,617 (38%)
-     - 255 of 361 (71%)
+     - S8 and seeds 2, 3 and 4 (4 draws of 324)
+     - 731 of 1,617 (45%)
+     - 282 of 361 (78%)
      - 0
 
 A clip whose busiest layer does not centre on its window can land on the
@@ -1296,14 +1296,14 @@ The draws favour windows with cells in them, so further seeds mostly drew
 windows already checked, and the engine's coverage levelled off near half of
 the die. Its uncovered windows are mostly the empty east end of the core,
 which holds only fill and taps, and the rule macros, which are black boxes.
-A draw at the top takes about 55 minutes, so the top got two further draws.
+A draw at the top takes about 55 minutes, so the top got three further draws.
 More than half of the top's die lies over the four engines, whose layout is
 the engine's own GDS and is sampled by the engine's draws.
 No draw found a violation. Each run also set aside the markers of the rules
 that stock blocks break (about 24,000 in the engine's draws and 240,000 in
 the top's), as sign-off does.
 
-Not checked: the windows that no draw reached, 115 of the engine's 240 and 1,004 of the
-top's 1,617, among them 14 engine windows and 106 top windows that hold logic
+Not checked: the windows that no draw reached, 115 of the engine's 240 and 886 of the
+top's 1,617, among them 14 engine windows and 79 top windows that hold logic
 cells. The top does not reach most of its windows, so DRC coverage stays an
 open item.
