@@ -3,9 +3,9 @@
 import argparse
 import csv
 import re
-import struct
 import sys
-import zlib
+
+from png_file import write_rgb_png
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--engine-ir", required=True, help="folder with the engine's NET.voltage.csv")
@@ -109,15 +109,7 @@ def write_map(path, nodes, rail, worst):
         pixels = b"".join((b"\x20\x20\x20" if value is None else bytes(colour(value))) * zoom for value in line)
         raw += (b"\x00" + pixels) * zoom
     width, height = columns * zoom, rows * zoom
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    with open(path, "wb") as picture:
-        picture.write(b"\x89PNG\r\n\x1a\n")
-        picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        picture.write(chunk(b"IEND", b""))
+    write_rgb_png(path, width, height, raw)
 
 
 boxes = engine_boxes()

@@ -494,9 +494,9 @@ and moves no static drop off the rule macros.
      - 1.71
 
 The figures come from the engine of RTL e793591 taken through the ECO rounds
-with only the density changed, and the run table names that study (array
-density). The drop is an OpenROAD grid solve with the per-instance power of
-an earlier sign-off run and is meant for comparing the columns.
+with only the density changed (run A1 of the run table). The drop is an
+OpenROAD grid solve with the per-instance power of an earlier sign-off run
+and is meant for comparing the columns.
 
 The eight banks stand in a row across the middle of the spine, in two groups
 of four either side of the centre line. Each group is two facing pairs (MY

@@ -1,23 +1,16 @@
 #!/usr/bin/env python3
 """Holds the hand-off to whole sign-off runs of both levels and to the very files that they judged."""
 import argparse
-import hashlib
 import json
 import os
 import sys
+
+from file_digest import digest
 
 parser = argparse.ArgumentParser()
 parser.add_argument("runs", nargs="+", help="sign-off output folders, engine first")
 parser.add_argument("--judged", nargs="+", default=[], help="files that some run must have judged as they are now")
 args = parser.parse_args()
-
-
-def digest(path):
-    hash = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            hash.update(block)
-    return hash.hexdigest()
 
 
 failures = []

@@ -6,9 +6,10 @@ import json
 import os
 import re
 import shutil
-import struct
 import sys
-import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from png_file import write_rgb_png  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--engine-run", required=True, help="the engine's sign-off output folder")
@@ -99,15 +100,7 @@ def colour(share):
 def write_png(path, pixels):
     height, width = len(pixels), len(pixels[0])
     raw = b"".join(b"\x00" + b"".join(bytes(pixel) for pixel in row) for row in pixels)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    with open(path, "wb") as picture:
-        picture.write(b"\x89PNG\r\n\x1a\n")
-        picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        picture.write(chunk(b"IEND", b""))
+    write_rgb_png(path, width, height, raw)
 
 
 def write_map(name, nodes, area, share):

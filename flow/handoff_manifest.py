@@ -1,24 +1,17 @@
 #!/usr/bin/env python3
 """Manifest of the hand-off folder: the commit, the sign-off verdicts and a checksum of every file."""
 import argparse
-import hashlib
 import json
 import os
 import subprocess
 import sys
 
+from file_digest import digest
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("runs", nargs="+", help="sign-off output folders, engine first")
 args = parser.parse_args()
-
-
-def digest(path):
-    hash = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            hash.update(block)
-    return hash.hexdigest()
 
 
 def git(*words):

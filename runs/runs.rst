@@ -496,6 +496,50 @@ macros included, with the utilization of the core.
      - n/a
      - n/a
      - `clean_signoff`_
+   * - A1
+     - e793591
+     - engine
+     - ECO rounds, densities 0.60 to 0.40
+     - +77.0 to +99.7
+     - 0
+     - +12.3 to +13.3
+     - 0
+     - 0
+     - as E3
+     - `array_density`_
+   * - X1
+     - e793591, b15faeb
+     - both
+     - routed, router's crosstalk terms on
+     - -41.7 engine, -258.6 top
+     - n/a
+     - -29.9 engine, -39.8 top
+     - n/a
+     - n/a
+     - as E3 and T5
+     - `crosstalk`_
+   * - D1
+     - ade7f7e
+     - both
+     - DRC draws on the S7 and S8 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `drc_windows`_
+   * - H1
+     - ade7f7e
+     - both
+     - make handoff on S7 and S8
+     - +38.7 top
+     - 0
+     - +10.2 top
+     - n/a
+     - n/a
+     - n/a
+     - `clean_signoff`_
 
 The top's area includes the engines' abstracts and the 25 SRAMs, and its
 utilization is taken over its core.

@@ -23,30 +23,30 @@ Every figure below comes from that one run, which `runs/runs.rst` records
 (record `clean_signoff`): S7 is its sign-off of the engine, S8 that of the
 top and C3 its `make checks CHECK_STAGE=final`, all at commit ade7f7e.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +102.9 ps | S7 |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +38.7 ps | S8 |
-| hold, every mode and corner, engine | >= 0 | +13.1 ps (FF) | S7 |
-| hold, every mode and corner, top | >= 0 | +10.2 ps (FF) | S8 |
-| flat timing across the hierarchy, both modes | >= 0 | +75 ps setup (SS), +10 ps hold (FF), +2 ps at the ports | C3 |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S7, S8 |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S7, S8 |
-| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`, equal to the lane-register measurement of C3) | S8, C3 |
-| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S7 |
-| static IR drop, top | 1.8% | 1.67% (VDD), 1.30% (VSS) | S8 |
-| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C3 |
-| power, peak workload, TT | none | 28.1 mW an engine, 169.0 mW the block (SRAMs estimated) | S7, S8 |
-| clock skew at port registers | 55.5 ps | 17.3 ps engine, 43.3 ps top (SS) | S7, S8 |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S7 |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,859 | S8 |
-| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S7, S8 |
-| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S7 |
-| channel between engines | at most 12 um | 10 um | S8 |
-| SLVT share | at most 28% | 0.6% engine, 0.5% top | C3 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S7, S8 |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S7, S8 |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S7, S8 |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +102.9 ps | S7 | ade7f7e |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +38.7 ps | S8 | ade7f7e |
+| hold, every mode and corner, engine | >= 0 | +13.1 ps (FF) | S7 | ade7f7e |
+| hold, every mode and corner, top | >= 0 | +10.2 ps (FF) | S8 | ade7f7e |
+| flat timing across the hierarchy, both modes | >= 0 | +75 ps setup (SS), +10 ps hold (FF), +2 ps at the ports | C3 | ade7f7e |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S7, S8 | ade7f7e |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S7, S8 | ade7f7e |
+| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`, equal to the lane-register measurement of C3) | S8, C3 | ade7f7e |
+| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S7 | ade7f7e |
+| static IR drop, top | 1.8% | 1.67% (VDD), 1.30% (VSS) | S8 | ade7f7e |
+| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C3 | ade7f7e |
+| power, peak workload, TT | none | 28.1 mW an engine, 169.0 mW the block (SRAMs estimated) | S7, S8 | ade7f7e |
+| clock skew at port registers | 55.5 ps | 17.3 ps engine, 43.3 ps top (SS) | S7, S8 | ade7f7e |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S7 | ade7f7e |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,859 | S8 | ade7f7e |
+| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S7, S8 | ade7f7e |
+| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S7 | ade7f7e |
+| channel between engines | at most 12 um | 10 um | S8 | ade7f7e |
+| SLVT share | at most 28% | 0.6% engine, 0.5% top | C3 | ade7f7e |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S7, S8 | ade7f7e |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S7, S8 | ade7f7e |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S7, S8 | ade7f7e |
 
 Since the runs before this one, the verdict handshake was registered (the
 ready of the verdict stream comes from a flip-flop, with skid registers at
