@@ -106,7 +106,16 @@ that the table above reports was made from a clean clone as
     git clone REPOSITORY rve && cd rve
     ln -s /path/to/an/empty/cache/folder build
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
 `make handoff` collects the views for chip integration in `build/handoff/`.
+A release is made from a clean clone of the release commit, with `build/` a
+link to an empty cache folder, as
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+    make handoff
+
+Under `--release` the sign-off fails on any open item and compares its main
+figures with `runs/signoff.csv`, which the `--record` run wrote.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts,
