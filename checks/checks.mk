@@ -25,11 +25,13 @@ endif
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
   check-flat-timing check-flat-timing-bad check-slvt-share check-slvt-share-bad \
-  check-ir check-ir-bad check-clock-balance check-clock-balance-bad check-latency check-latency-bad
+  check-ir check-ir-bad check-clock-balance check-clock-balance-bad check-latency check-latency-bad \
+  check-slots check-slots-bad
 
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency
+checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
+  check-slots
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad check-latency-bad
+  check-clock-balance-bad check-latency-bad check-slots-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:
@@ -95,15 +97,18 @@ check-reset-x: $(CELL_MODELS) $(ENGINE_NETLIST) $(TOP_NETLIST)
 
 # Verdict latency at the lane registers
 # The probe top wraps the bench, times every engine verdict from the edge at
-# which its lanes take the window's last group, and fails unless LAT_MAX is
-# the largest uncontended latency. It reaches inside the design, so it runs
-# the bench's runs on the RTL only.
+# which its lanes take the window's last group, and fails unless the latency
+# monitor classes and times each verdict as the probe does. It reaches inside
+# the design, so it runs the bench's runs on the RTL only. Two more
+# backpressure seeds give verdicts that queue behind contended ones of their
+# own engine.
 LATENCY_BENCH = model/rve_model_pkg.sv tb/rve_tb_pkg.sv tb/rve_tb.sv tb/rve_latency_tb.sv
+LATENCY_EXTRA_RUNS = "+test=backpressure +seed=11" "+test=backpressure +seed=40"
 bench_runs = python3 -c "import json; print('\n'.join(json.load(open('$(1)'))['bench']['plusargs']))"
 
 check-latency:
 	mkdir -p build/checks/latency
-	$(call bench_runs,$(TOP_DESIGN)) | while read -r run; do \
+	{ $(call bench_runs,$(TOP_DESIGN)); printf '%s\n' $(LATENCY_EXTRA_RUNS); } | while read -r run; do \
 	  log=build/checks/latency/$$(echo $$run | tr -d '+' | tr ' =' '__').log; \
 	  $(SIMULATE) $$log rve_latency_tb -Irtl -Itb $(RTL_MODELS) $(TOP_RTL) $(LATENCY_BENCH) $$run \
 	    > /dev/null || { tail -5 $$log; exit 1; }; \
@@ -111,7 +116,8 @@ check-latency:
 	  echo "$$run: $$(grep -h 'rve_latency_tb:' $$log)"; \
 	done
 
-# A collector that reports one cycle too few must fail the probe.
+# A collector that reports one cycle too few, or that counts a verdict from
+# a stream skid as uncontended, must fail the probe.
 check-latency-bad:
 	rm -rf $(BAD_RTL)
 	mkdir -p $(BAD_RTL)
@@ -120,8 +126,64 @@ check-latency-bad:
 	! cmp -s rtl/rve_collect.sv $(BAD_RTL)/rve_collect.sv
 	! $(SIMULATE) $(BAD_RTL)/latency.log rve_latency_tb -I$(BAD_RTL) -Itb $(RTL_MODELS) \
 	  $(addprefix $(BAD_RTL)/,$(notdir $(TOP_RTL))) $(LATENCY_BENCH) +test=workload +seed=1
-	grep -q 'LAT_MAX' $(BAD_RTL)/latency.log
-	@echo "check-latency-bad: the short LAT_MAX was caught"
+	grep -q 'the latency monitor took' $(BAD_RTL)/latency.log
+	cp rtl/rve_collect.sv $(BAD_RTL)/
+	sed -i -f tests/cases/latency_contended.sed $(BAD_RTL)/rve_collect.sv
+	! cmp -s rtl/rve_collect.sv $(BAD_RTL)/rve_collect.sv
+	! $(SIMULATE) $(BAD_RTL)/contended.log rve_latency_tb -I$(BAD_RTL) -Itb $(RTL_MODELS) \
+	  $(addprefix $(BAD_RTL)/,$(notdir $(TOP_RTL))) $(LATENCY_BENCH) +test=backpressure +seed=7
+	grep -q 'contended by this rule, uncontended by the latency monitor' $(BAD_RTL)/contended.log
+	@echo "check-latency-bad: the short latency and the skid verdict counted as uncontended were caught"
+
+# Five rule slots
+# The bench itself runs three slots, so the five-slot latency is simulated on
+# a copy of the RTL with SLOTS = 5. Every run must pass, and the largest
+# uncontended latency over the runs, as the lanes and LAT_MAX give it, must
+# be exactly 4 + 5. All runs go through before the check fails, so that one
+# failing run still shows the figures of the others.
+SLOTS_RTL = build/checks/slots5
+SLOTS_LATENCY = 9
+
+# $(1) is the folder with the RTL copy, $(2) a file of bench runs
+slots_runs = ( status=0; lanes=0; register=0; \
+  while read -r run; do \
+    log=$(1)/$$(echo $$run | tr -d '+' | tr ' =' '__').log; \
+    $(SIMULATE) $$log rve_latency_tb -I$(1) -Itb $(RTL_MODELS) $(addprefix $(1)/,$(notdir $(TOP_RTL))) \
+      $(LATENCY_BENCH) $$run > /dev/null; \
+    echo "$$run"; \
+    if ! grep -q 'BENCH PASS' $$log; then grep -h -m 5 ERROR $$log; tail -5 $$log; status=1; continue; fi; \
+    grep -h 'FIGURE pass_cycles' $$log; \
+    grep -h 'measured from the lanes, LAT_MAX' $$log | tail -1; \
+    grep -h 'rve_latency_tb:' $$log; \
+    value=$$(grep -h 'measured from the lanes, LAT_MAX' $$log | tail -1 | sed 's/.*LAT_MAX //'); \
+    longest=$$(grep -h 'rve_latency_tb:' $$log | sed 's/.*longest //'); \
+    if [ -z "$$value" ] || [ -z "$$longest" ]; then echo "$$log has no latency figures"; status=1; continue; fi; \
+    register=$$(( value > register ? value : register )); \
+    lanes=$$(( longest > lanes ? longest : lanes )); \
+  done < $(2); \
+  echo "largest uncontended latency $$lanes at the lanes, LAT_MAX $$register, expected $(SLOTS_LATENCY)"; \
+  [ $$lanes -eq $(SLOTS_LATENCY) ] && [ $$register -eq $(SLOTS_LATENCY) ] && exit $$status; exit 1 )
+
+check-slots:
+	rm -rf $(SLOTS_RTL)
+	mkdir -p $(SLOTS_RTL)
+	cp $(TOP_RTL) $(SLOTS_RTL)/
+	sed -i -f tests/cases/slots5.sed $(SLOTS_RTL)/rve_pkg.sv
+	grep -q 'localparam int SLOTS = 5;' $(SLOTS_RTL)/rve_pkg.sv
+	$(call bench_runs,$(TOP_DESIGN)) > $(SLOTS_RTL)/runs.txt
+	$(call slots_runs,$(SLOTS_RTL),$(SLOTS_RTL)/runs.txt)
+
+# The RTL left at three slots must miss the five-slot figure, while its
+# workload run still passes the bench.
+check-slots-bad:
+	rm -rf $(SLOTS_RTL)_bad
+	mkdir -p $(SLOTS_RTL)_bad
+	cp $(TOP_RTL) $(SLOTS_RTL)_bad/
+	grep -q 'localparam int SLOTS = 3;' $(SLOTS_RTL)_bad/rve_pkg.sv
+	echo '+test=workload +seed=1' > $(SLOTS_RTL)_bad/runs.txt
+	! $(call slots_runs,$(SLOTS_RTL)_bad,$(SLOTS_RTL)_bad/runs.txt)
+	grep -q 'BENCH PASS' $(SLOTS_RTL)_bad/test_workload_seed_1.log
+	@echo "check-slots-bad: three slots against the five-slot latency were caught"
 
 BAD_RTL = build/checks/bad_rtl
 check-reset-x-bad:

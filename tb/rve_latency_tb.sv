@@ -59,8 +59,8 @@ module rve_latency_tb;
   int lane_edge_group [int][$];
 
   // Port history by edge: a verdict held by a low vd_ready, and the source
-  // of the verdict loaded into vd (-1 none, 0 to 3 an engine, 4 the
-  // dispatcher)
+  // of the verdict loaded into vd (-1 none, 0 to 3 an engine's uncontended
+  // verdict, 4 the dispatcher or a contended verdict)
   bit blocked [HISTORY];
   int loaded [HISTORY];
 
@@ -92,9 +92,10 @@ module rve_latency_tb;
   endfunction
 
   // A verdict loaded into vd at this edge. It is uncontended when no verdict
-  // was held by a low vd_ready and no other source's verdict was loaded from
-  // the edge at which it could first have left (5 after its lane edge) to the
-  // edge before its own.
+  // was held by a low vd_ready, and every verdict loaded was an uncontended
+  // one of its own engine, from the edge at which it could first have left
+  // (5 after its lane edge) to the edge before its own. A contended verdict
+  // goes into the history as another source's.
   function automatic void verdict_loaded(logic [31:0] word);
     int c;
     int e;
@@ -110,7 +111,7 @@ module rve_latency_tb;
       return;
     end
     e = int'(word[VD_RULE_LSB + 8 +: 2]);
-    loaded[edge_count % HISTORY] = e;
+    loaded[edge_count % HISTORY] = ENGINES;
     key = key_of(e, int'(word[VD_HANDLE_LSB +: 8]), int'(word[VD_RULE_LSB +: 8]));
     if (!lane_edge.exists(key) || lane_edge[key].size() == 0) begin
       bench.fail($sformatf("verdict %s left engine %0d with no lane edge of its window end", bench.verdict_text(word), e));
@@ -132,9 +133,19 @@ module rve_latency_tb;
       end
       ahead += (loaded[t % HISTORY] == e) ? 1 : 0;
     end
+
+    // The collector's own verdict on this verdict, a cycle behind vd
+    if ((bench.dut.u_collect.measure === 1'b1) != clear) begin
+      bench.fail($sformatf("candidate %0d: %0s by this rule, %0s by the latency monitor", c,
+                           clear ? "uncontended" : "contended", clear ? "contended" : "uncontended"));
+    end else if (clear && int'(bench.dut.u_collect.candidate_latency) != latency) begin
+      bench.fail($sformatf("candidate %0d: latency %0d, the latency monitor took %0d", c, latency,
+                           bench.dut.u_collect.candidate_latency));
+    end
     if (!clear) begin
       return;
     end
+    loaded[edge_count % HISTORY] = e;
     uncontended++;
     lone += (latency == 5) ? 1 : 0;
     longest = (latency > longest) ? latency : longest;

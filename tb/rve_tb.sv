@@ -8,7 +8,8 @@ module rve_tb;
   import rve_tb_pkg::*;
 
   localparam int PACKETS = 600;
-  localparam int CANDIDATES = 8000;
+  // 8,000 at three slots, grown with SLOTS for the cuts run
+  localparam int CANDIDATES = 8000 * SLOTS / 3;
   localparam int RULES = 1024;
   localparam int VERSIONS = 8;
   localparam int HYPOTHESES = 64;

@@ -991,7 +991,7 @@
     cand_gap_percent = 45;
     vd_ready_percent = 50;
     vd_stall_percent = 1;
-    setup_rules(4);
+    setup_rules(SLOTS + 1);
     for (int n = 0; n < 60; n++) begin
       random_packet(random_length(), 1, 8, 10);
     end
