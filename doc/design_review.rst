@@ -46,8 +46,10 @@ delays of S6 are entered in the integration notes.
      - ``workload`` and ``passes`` (``LAT_MAX``, the largest uncontended
        latency of the run, checked within 5 to 4 + ``SLOTS``, measured 7),
        ``passes`` (mixed window ends in one pass, and ends in one group).
-       The lane probe (below) checks every uncontended verdict of all twelve
-       runs. The testbench runs three slots only.
+       The lane probe (below) checks every uncontended verdict of the twelve
+       runs and two more, and ``make check-slots`` runs the twelve at five
+       slots, where the last of five tied verdicts leaves at +9 and passes
+       start 382 cycles apart.
    * - R3
      - Counted from the bank read of the last beat, a verdict leaves 9 to 12
        cycles later, and 15 to 18 with read-ahead.
@@ -224,20 +226,47 @@ lane registers of every slot. For each engine verdict it takes the edge at
 which the lanes took the group holding the window's last byte, and the edge
 at which ``vd_data`` first shows the verdict with ``vd_valid`` high. A verdict
 is uncontended when, from 5 cycles after its lane edge up to its own edge, no
-verdict was held by a low ``vd_ready`` and only verdicts of its own engine
-were loaded into ``vd``. Every uncontended verdict must take 5 cycles plus one
-for each of those, and at most 4 + ``SLOTS``. The largest one since the last
-clear or core reset becomes the run's ``verdict_latency_cycles``, and
-``LAT_MAX`` must equal it wherever the testbench reads it and at the end of
-every run. The probe reaches inside the design, which the sign-off bench may
-not do because it also runs on the netlists, so it runs the twelve runs of the
-bench lists on the RTL with ``rve_latency_tb`` as its top (``make
-check-latency``, which CI and ``make signoff`` run, and which must fail on a
-collector that reports one cycle short). In the runs at commit 762376b
-every uncontended verdict kept to those bounds, and ``LAT_MAX`` agreed with
-the measurement in every run. The verdict counts cover the whole run, and
-the two latency columns start again where a run clears ``LAT_MAX`` (``ahb``)
-or resets the core (``core_reset``).
+verdict was held by a low ``vd_ready`` and every verdict loaded into ``vd``
+was an uncontended one of its own engine, as the interface specification
+(section Latency) defines it. Every uncontended verdict must take 5 cycles
+plus one for each of those, and at most 4 + ``SLOTS``. The probe also reads
+the collector's latency monitor as each verdict leaves, and the monitor must
+class the verdict the same way and, for an uncontended one, take the same
+latency. The largest uncontended latency since the last clear or core reset
+becomes the run's ``verdict_latency_cycles``, and ``LAT_MAX`` must equal it
+wherever the testbench reads it and at the end of every run.
+
+The probe reaches inside the design, which the sign-off bench may not do
+because it also runs on the netlists, so it runs on the RTL with
+``rve_latency_tb`` as its top. ``make check-latency``, which CI and ``make
+signoff`` run, takes the twelve runs of the bench lists and two more
+``backpressure`` seeds (11 and 40). It must fail on a collector that reports
+one cycle short and on one that counts a verdict from a stream skid register
+as uncontended (``make check-latency-bad``). ``make check-slots`` runs the
+same twelve runs on a copy of the RTL with ``SLOTS`` = 5, where the largest
+uncontended latency must be exactly 9, and must fail on the RTL left at three
+slots (``make check-slots-bad``).
+
+The rule was narrower at first. It let a verdict count as uncontended behind
+any verdict of its own engine, and the monitor disagreed with it in two ways,
+both under ``backpressure`` with seeds outside the bench lists. With seed 11
+a low ``vd_ready`` at the fourth edge pushed three tied verdicts through the
+stream skid, a held port and the spare, and they still left on time, so the
+probe measured 7 where ``LAT_MAX`` read 6. With seed 40 a verdict left 8
+cycles after its lane edge, behind three verdicts of earlier passes that a
+stall had held for over 130 cycles, which broke the rule's own bound of
+4 + ``SLOTS``. The monitor had left both groups out. Counting a verdict behind
+a contended one of its own engine as contended settles both, and the RTL was
+not changed. On the frozen RTL with the present probe, 80 ``backpressure``
+seeds and 51 further runs of the other tests at three slots, and 40
+``backpressure`` seeds and 21 further runs at five slots, all passed, with
+the monitor agreeing with the probe on every verdict. The agreement is shown
+by these simulations, not proved.
+
+The table gives the runs of ``make check-latency`` on the RTL as last changed
+at commit 59087d1. The verdict counts cover the whole run,
+and the two latency columns start again where a run clears ``LAT_MAX``
+(``ahb``) or resets the core (``core_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +289,7 @@ or resets the core (``core_reset``).
      - 7
    * - ``intervals`` with ``entries``
      - 4,606
-     - 2,094
+     - 2,091
      - 7
      - 7
    * - ``ahb``
@@ -280,7 +309,7 @@ or resets the core (``core_reset``).
      - 5
    * - ``backpressure``
      - 1,437
-     - 206
+     - 204
      - 6
      - 6
    * - ``passes``
@@ -300,12 +329,22 @@ or resets the core (``core_reset``).
      - 7
    * - ``cuts``
      - 7,368
-     - 3,567
+     - 3,557
      - 7
      - 7
    * - ``intervals`` with ``sparse``
      - 3,335
-     - 2,805
+     - 2,799
+     - 7
+     - 7
+   * - ``backpressure``, seed 11
+     - 1,449
+     - 236
+     - 6
+     - 6
+   * - ``backpressure``, seed 40
+     - 1,428
+     - 205
      - 7
      - 7
 

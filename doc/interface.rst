@@ -347,16 +347,26 @@ take the group that holds the window's last byte. It ends at the edge at which
 
 A verdict is uncontended when, from the fifth edge after its lane edge until
 the edge at which it appears on ``vd_data``, no verdict is held at ``vd_*``
-by a low ``vd_ready`` and every verdict that appears comes from its own
-engine. An uncontended verdict takes 5 cycles plus one for each verdict of its
-own engine that leaves ahead of it. Verdicts whose windows end in the same
-group therefore leave on consecutive cycles, the last after 4 + ``SLOTS``
-cycles, which is 7 with three slots per engine and 9 with five. The limit of
-9 applies to uncontended verdicts. With ``vd_ready`` high the block can
-deliver a verdict every cycle. With ``vd_ready`` high and every source busy,
-the collector's rotation gives an engine every fifth verdict slot, so the
-last of ``SLOTS`` tied verdicts leaves within 4 + 5 x ``SLOTS`` cycles (19
-with three slots).
+by a low ``vd_ready`` and every verdict that appears is an uncontended
+verdict of its own engine. An uncontended verdict takes 5 cycles plus one for
+each verdict that leaves ahead of it in that time. Those verdicts belong to
+its own pass, because a pass holds at most ``SLOTS`` candidates and the next
+pass reaches the lanes ``SLOTS`` + 3 cycles after the last group of the one
+before. Verdicts whose windows end in the same group therefore leave on
+consecutive cycles, the last after 4 + ``SLOTS`` cycles, which is 7 with
+three slots per engine and 9 with five. The limit of 9 applies to
+uncontended verdicts.
+
+A verdict that waits behind a contended one of its own engine is itself
+contended. For example, after a long stall of ``vd_ready`` an engine may
+still be draining verdicts of earlier passes when the next pass's verdicts
+are due. Those leave behind the backlog, and they count as contended even if
+``vd_ready`` stays high from their fifth edge on.
+
+With ``vd_ready`` high the block can deliver a verdict every cycle. With
+``vd_ready`` high and every source busy, the collector's rotation gives an
+engine every fifth verdict slot, so the last of ``SLOTS`` tied verdicts
+leaves within 4 + 5 x ``SLOTS`` cycles (19 with three slots).
 
 The lane edge is inside the engine, so the block reports the latency itself.
 Each engine verdict carries its age in cycles since that edge. The collector

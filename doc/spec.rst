@@ -682,23 +682,26 @@ first verdict leaves by +9 and the last of ``SLOTS`` tied verdicts by
 low, nothing leaves and there is no bound.
 
 The testbench's workload run measures the same figures on back-to-back
-1,500-byte passes with every slot busy.
+1,500-byte passes with every slot busy, and ``make check-slots`` runs it and
+the other bench runs on a copy of the RTL with five slots.
 
 .. list-table:: Throughput and latency by rule slots per engine
    :header-rows: 1
-   :widths: 34 14 14 14 12 12
+   :widths: 30 10 12 12 12 12 12
 
    * - figure
      - limit
      - ``SLOTS`` = 3, derived
      - 3, measured
-     - 4
-     - 5
+     - 4, derived
+     - 5, derived
+     - 5, measured
    * - pass interval, 1,500 bytes (cycles)
      - 383
      - 380
      - 380
      - 381
+     - 382
      - 382
    * - read bytes per cycle
      - 15.5
@@ -706,11 +709,13 @@ The testbench's workload run measures the same figures on back-to-back
      - 15.79
      - 15.75
      - 15.71
+     - 15.71
    * - latency of the last of ``SLOTS`` tied verdicts (cycles)
      - 9
      - 7
      - 7
      - 8
+     - 9
      - 9
    * - same, all five collector sources busy (cycles)
      - none
@@ -718,6 +723,7 @@ The testbench's workload run measures the same figures on back-to-back
      -
      - 24
      - 29
+     -
 
 Top port budgets
 ----------------

@@ -540,6 +540,17 @@ macros included, with the utilization of the core.
      - n/a
      - n/a
      - `clean_signoff`_
+   * - L1
+     - 59087d1 RTL
+     - top RTL
+     - lane probe, 3 and 5 slots
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `latency_rule`_
 
 The top's area includes the engines' abstracts and the 25 SRAMs, and its
 utilization is taken over its core.
@@ -1351,3 +1362,72 @@ Not checked: the windows that no draw reached, 115 of the engine's 240 and 886 o
 top's 1,617, among them 14 engine windows and 79 top windows that hold logic
 cells. The top does not reach most of its windows, so DRC coverage stays an
 open item.
+
+.. _latency_rule:
+
+latency_rule
+------------
+
+The lane probe's rule for an uncontended verdict let a verdict wait behind
+any verdict of its own engine. Probe runs outside the bench lists, on the RTL
+of 59087d1 (the signed-off RTL), found two faults with it, both in
+``backpressure``:
+
+::
+
+   +test=backpressure +seed=11, three slots
+   ERROR 24302.2 ns cycle 21854: LAT_MAX is 6, the lanes gave 7
+   +test=backpressure +seed=40, three slots
+   ERROR 16007.9 ns cycle 14395: candidate 525: uncontended verdict 8 cycles after its lane edge, expected 5 to 7
+
+With seed 11 a low ``vd_ready`` at the fourth edge after the lane edge sent
+three tied verdicts of engine 2 through the collector's stream skid, a held
+port and the engine's spare register. They still left on time, and the probe
+counted the last at 7 cycles, but the latency monitor leaves out any verdict
+that waited on its way. With seed 40, engine 2 was still draining verdicts
+that a stall had held for 135 to 145 cycles when its next pass's verdicts
+were due, and the first of those left 8 cycles after its lane edge, behind
+three of the backlog. The rule allowed that, against its own bound of
+4 + ``SLOTS``.
+
+The rule now counts a verdict as contended when one that leaves ahead of it
+in its window is contended, and the interface specification (section
+Latency) states it so. An uncontended verdict then has only verdicts of its
+own pass ahead of it, which gives the bound of 4 + ``SLOTS``. The probe also
+reads the collector's monitor as each verdict leaves and fails unless both
+class it alike and take the same latency. The RTL did not change.
+
+.. list-table:: Lane probe on the RTL of 59087d1
+   :header-rows: 1
+
+   * - runs
+     - first rule
+     - present rule, monitor compared per verdict
+   * - bench lists, three slots (12)
+     - pass
+     - pass
+   * - ``backpressure`` seeds 1 to 80, three slots
+     - seeds 11 and 40 fail
+     - all pass
+   * - 51 further runs of the other tests, three slots (seeds 101 to 106,
+       and 101 to 103 of ``intervals`` and ``cuts``)
+     - not run
+     - all pass
+   * - bench lists, five slots (12, ``make check-slots``)
+     - ``backpressure`` seed 7 fails (LAT_MAX 6, the lanes 7)
+     - pass, largest latency 9, passes 382 cycles apart
+   * - ``backpressure`` seeds 1 to 40 and nine further runs, five slots
+     - not run
+     - all pass
+
+``make check-latency`` now adds seeds 11 and 40 to the bench's twelve runs,
+and ``make check-latency-bad`` must also fail on a collector that counts a
+verdict from a stream skid as uncontended (``tests/cases/latency_contended.sed``),
+which it did on ``backpressure`` seed 7 with ``contended by this rule,
+uncontended by the latency monitor``. The five-slot runs needed two changes to
+the testbench that leave three slots exactly as before (the candidate table
+grows with ``SLOTS``, and the backpressure stall phase loads ``SLOTS`` + 1
+rules), and the twelve probe logs at three slots were the same before and
+after them. That the monitor agrees with the rule on every verdict rests on
+these runs and is not proved.
+

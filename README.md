@@ -71,7 +71,8 @@ a failed sign-off check.
 | Top global route | the top's global route ends its rounds with about 1,300 tracks of overflow, which the detailed router clears with no violation | `runs/runs.rst`, record `registered_ready` |
 | Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S7, S8 size |
 | Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S8 mutants, design review section Mutants |
-| Five slots | the latency bound at five slots (+9) is derived only; the testbench runs three slots | design review R2 |
+| Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
+| Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
 | Release | `make handoff` ran on S7 and S8 in the same clone and wrote every view, its hand-off SDC timing within 0.1 ps of the project's constraints in all twelve level, mode and corner sessions; release 1.0 (`--release` and the hand-off from one run of the release commit) is not made | `doc/integration.rst`, record `clean_signoff` |
 
 ## RTL freeze
