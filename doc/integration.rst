@@ -54,7 +54,7 @@ our port registers see the same edge.
      - 90 ps
 
 These figures are the mean clock arrivals at the port registers that the
-sign-off run of the routed block (S8 in the run table, commit ade7f7e)
+release sign-off run of the routed block (S10 in the run table, commit bf8520c)
 reported, with the block's clock pins driven by a BUFx4. The port registers
 of ``clk`` lie within 43 ps of that mean at SS, 28 ps at TT and 20 ps at FF
 (the limit is 55.5 ps), and those of ``hclk`` within 2 ps.
@@ -117,7 +117,7 @@ For shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at
 10 ns (100 MHz). The clock gates are then open and the SRAMs are not accessed.
 The engine chains hold 1,419 or 1,420 flip-flops each, the top's three core
 chains 1,499 each and its ``hclk`` chain 94, so the longest load takes 1,499
-shifts, 15 us at 10 ns (check C3 of the run table, which shifted every chain
+shifts, 15 us at 10 ns (check C4 of the run table, which shifted every chain
 with no wrong bit).
 Only scan shift is timed as a mode of the block. Capture timing is left to the
 chip's test plan.
@@ -207,7 +207,13 @@ database.
      - crosstalk, which no check analysed. Paths through the SRAMs rest on
        their typical-only views, with a 10% derate at every corner. The bounds
        on the clock-domain crossings are left out, which makes the model
-       tighter than the block
+       tighter than the block. A model gives one delay per arc, and behind a
+       long wire it is slower than the netlist with its SPEF: at FF the
+       engine's verdict outputs reached the collector's next gate about 50 ps
+       later through the engine's model than in flat timing (23 ps in the arc
+       and 26 ps in the next gate, from the slew that the model gives the
+       wire). Hold against the block's outputs is best confirmed with the
+       netlists and SPEF, as the project's flat timing check does
    * - ``lib/rve_engine_SS.lib``, ``_TT``, ``_FF``
      - the engine's timing models, with the pin capacitances and arcs the top
        was timed with (their checksums are those of the top's sign-off run)
@@ -265,13 +271,14 @@ Sign-off state
 
 .. figure:: images/ir_flat_VDD.png
 
-   Static drop on VDD at 1.25 times peak power, flat, from the hand-off of S7
-   and S8, equal to run C3 (the scale
-   runs to 3%). The other maps are ``doc/images/ir_*.png``.
+   Static drop on VDD at 1.25 times peak power, flat, from the release's
+   hand-off (H2, on S9 and S10), equal to run C4 (the scale runs to 3%). The
+   other maps are ``doc/images/ir_*.png``.
 
-One ``make signoff`` from a clean clone of commit ade7f7e rebuilt both levels
-and gave SIGNOFF PASS for the engine (S7) and the top (S8), and the project's
-own checks passed on them (C3). At the peak workload at TT an engine takes
+Release 1.0 is commit bf8520c. One ``make signoff`` with ``--release`` from a
+clean clone of it rebuilt both levels and gave SIGNOFF PASS for the engine
+(S9) and the top (S10), the project's own checks passed on them (C4), and
+``make handoff`` in the same clone wrote the views above (H2). At the peak workload at TT an engine takes
 28.1 mW and the block 169.0 mW, SRAM estimates included. The static drop at
 that power is 0.39% in an engine against its share of 0.6% and 1.67% in the
 top's grid against 1.8%, and flat at 1.25 times peak it is 2.12% against 3%.

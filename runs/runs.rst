@@ -551,6 +551,50 @@ macros included, with the utilization of the core.
      - n/a
      - n/a
      - `latency_rule`_
+   * - S9
+     - bf8520c
+     - engine
+     - release sign-off (clean clone)
+     - +102.9
+     - 0
+     - +13.1
+     - n/a
+     - 0
+     - 5,018 um² cells
+     - `release`_
+   * - S10
+     - bf8520c
+     - top
+     - release sign-off (clean clone)
+     - +38.7
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 4,069 um² cells
+     - `release`_
+   * - C4
+     - bf8520c
+     - flat
+     - sign-off parasitics
+     - +75
+     - 0
+     - +10 (+2 at ports)
+     - n/a
+     - n/a
+     - n/a
+     - `release`_
+   * - H2
+     - bf8520c
+     - both
+     - make handoff on S9 and S10
+     - +38.7 top
+     - 0
+     - +10.2 top
+     - n/a
+     - n/a
+     - n/a
+     - `release`_
 
 The top's area includes the engines' abstracts and the 25 SRAMs, and its
 utilization is taken over its core.
@@ -1430,4 +1474,73 @@ grows with ``SLOTS``, and the backpressure stall phase loads ``SLOTS`` + 1
 rules), and the twelve probe logs at three slots were the same before and
 after them. That the monitor agrees with the rule on every verdict rests on
 these runs and is not proved.
+
+.. _release:
+
+release
+-------
+
+Release 1.0 is commit bf8520c. It was built from a clean clone, with
+``build/`` a link to an empty cache folder, by ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` (4,523 s) and then ``make handoff`` (550 s). Under
+``--release`` sign-off fails on any open item and holds the main figures to
+``runs/signoff.csv``, which the ``--record`` run at ade7f7e wrote. Both
+levels were rebuilt from the RTL, and their final DEFs are byte for byte
+those of ade7f7e (S7 and S8), because the commits between changed only the
+testbench, the project's checks and documents. The figures therefore match
+the record (the engine's cell area of 5,018.45 um² reads 5,018.5 against
+5,018.4 recorded, a rounding), and ``runs/signoff.csv`` is unchanged.
+
+.. list-table:: Release run at bf8520c
+   :header-rows: 1
+
+   * - check
+     - engine (S9)
+     - top (S10)
+   * - verdict
+     - SIGNOFF PASS, 28 passed, release
+     - SIGNOFF PASS, 29 passed, release
+   * - record (figures against ``runs/signoff.csv``)
+     - 20 of 20 within tolerance
+     - 21 of 21 within tolerance
+   * - setup at SS, hold at FF
+     - +102.9 ps, +13.1 ps
+     - +38.7 ps, +10.2 ps
+   * - static IR drop at peak (limit)
+     - 0.39% VSS, 0.38% VDD (0.6%)
+     - 1.67% VDD, 1.30% VSS (1.8%)
+   * - power at the peak workload, TT
+     - 28.1 mW
+     - 169.0 mW, engines included
+   * - clock skew at the port registers, SS
+     - 17.3 ps
+     - 43.3 ps
+   * - mutants, all and control
+     - 30 of 30 (3 equivalent), 20 of 20
+     - 28 of 30, 20 of 20 (2 equivalent)
+   * - line and branch coverage
+     - 100%, 100%
+     - 99.7%, 99.5%
+   * - goals
+     - outline 21,812 um²
+     - pass interval 380, read rate 15.79, latency 7, outline 156,381 um²
+
+The checks not applicable were the lock check (no locked copy beside a
+clean clone), frozen (nothing frozen), antenna (ASAP7 has no antenna rules),
+rebuilt (no committed view) and faults (none listed), and at the engine the
+levels check, which belongs to the top. The project's checks (C4) all
+passed: 20 scan chains with no wrong bit, no unknown control output after
+reset at either level, flat timing +75 ps setup at SS and +10 ps hold at FF
+(+2 ps at the ports), flat IR at 1.25 times peak 2.12% worst against 3%, the
+SLVT share 0.6% and 0.5%, the clock balance at SS and FF, the lane probe on
+the twelve bench runs and two more with the monitor agreeing on every verdict,
+and the bench at five slots (largest latency 9, passes 382 cycles apart).
+
+``make handoff`` found every judged file unchanged and wrote all views. The
+hand-off SDC timed both databases within 0.0 ps of the project's constraints
+in all twelve level, mode and corner sessions. The layout pictures that
+``make pictures`` drew from these DEFs and the hand-off's IR maps are byte for
+byte the committed ``doc/images`` files. The reports are excerpted in
+``runs/excerpts/rve_engine.release.txt``, ``rve_top.release.txt``,
+``checks_release.txt`` and ``handoff_release.txt``.
 

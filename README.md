@@ -10,51 +10,59 @@ verdict collector and an AHB-Lite register port, 25 SRAM macros in all.
 
 ![The top level as routed: four mirrored engines around the payload-buffer spine](doc/images/rve_top.png)
 
-Both levels are routed to GDS. One `make signoff` from a clean clone of
-commit ade7f7e, with `build/` a link to an empty cache folder, rebuilt both
-levels from the RTL to GDS and gave **SIGNOFF PASS** for `rve_engine` (run
-S7) and for `rve_top` (run S8), and the project's own checks passed on those
-layouts (run C3). The open items below are the limits of what these checks
-cover. No check is failing, so there is no `signoff/pending` list.
+This is release 1.0, commit bf8520c. One `make signoff` with
+`--release` from a clean clone of that commit, with `build/` a link to an
+empty cache folder, rebuilt both levels from the RTL to GDS and gave
+**SIGNOFF PASS** for `rve_engine` (run S9) and for `rve_top` (run S10), and
+the project's own checks passed on those layouts (run C4). `make handoff`
+then collected the views for chip integration from those runs (H2). The open
+items below are the limits of what these checks cover. No check is failing,
+so there is no `signoff/pending` list.
 
 ## Targets and results
 
 Every figure below comes from that one run, which `runs/runs.rst` records
-(record `clean_signoff`): S7 is its sign-off of the engine, S8 that of the
-top and C3 its `make checks CHECK_STAGE=final`, all at commit ade7f7e.
+(record `release`): S9 is its sign-off of the engine, S10 that of the top
+and C4 its `make checks CHECK_STAGE=final`, all at commit bf8520c. The
+layouts are byte for byte those of the `--record` run at ade7f7e (S7, S8),
+whose figures `runs/signoff.csv` holds and the release run met.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +102.9 ps | S7 | ade7f7e |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +38.7 ps | S8 | ade7f7e |
-| hold, every mode and corner, engine | >= 0 | +13.1 ps (FF) | S7 | ade7f7e |
-| hold, every mode and corner, top | >= 0 | +10.2 ps (FF) | S8 | ade7f7e |
-| flat timing across the hierarchy, both modes | >= 0 | +75 ps setup (SS), +10 ps hold (FF), +2 ps at the ports | C3 | ade7f7e |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S7, S8 | ade7f7e |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S7, S8 | ade7f7e |
-| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`, equal to the lane-register measurement of C3) | S8, C3 | ade7f7e |
-| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S7 | ade7f7e |
-| static IR drop, top | 1.8% | 1.67% (VDD), 1.30% (VSS) | S8 | ade7f7e |
-| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C3 | ade7f7e |
-| power, peak workload, TT | none | 28.1 mW an engine, 169.0 mW the block (SRAMs estimated) | S7, S8 | ade7f7e |
-| clock skew at port registers | 55.5 ps | 17.3 ps engine, 43.3 ps top (SS) | S7, S8 | ade7f7e |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S7 | ade7f7e |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,859 | S8 | ade7f7e |
-| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S7, S8 | ade7f7e |
-| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S7 | ade7f7e |
-| channel between engines | at most 12 um | 10 um | S8 | ade7f7e |
-| SLVT share | at most 28% | 0.6% engine, 0.5% top | C3 | ade7f7e |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S7, S8 | ade7f7e |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S7, S8 | ade7f7e |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S7, S8 | ade7f7e |
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +102.9 ps | S9 | bf8520c |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +38.7 ps | S10 | bf8520c |
+| hold, every mode and corner, engine | >= 0 | +13.1 ps (FF) | S9 | bf8520c |
+| hold, every mode and corner, top | >= 0 | +10.2 ps (FF) | S10 | bf8520c |
+| flat timing across the hierarchy, both modes | >= 0 | +75 ps setup (SS), +10 ps hold (FF), +2 ps at the ports | C4 | bf8520c |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S9, S10 | bf8520c |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S9, S10 | bf8520c |
+| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`, equal to the lane-register measurement of C4) | S10, C4 | bf8520c |
+| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S9 | bf8520c |
+| static IR drop, top | 1.8% | 1.67% (VDD), 1.30% (VSS) | S10 | bf8520c |
+| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C4 | bf8520c |
+| power, peak workload, TT | none | 28.1 mW an engine, 169.0 mW the block (SRAMs estimated) | S9, S10 | bf8520c |
+| clock skew at port registers | 55.5 ps | 17.3 ps engine, 43.3 ps top (SS) | S9, S10 | bf8520c |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S9 | bf8520c |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,859 | S10 | bf8520c |
+| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S9, S10 | bf8520c |
+| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S9 | bf8520c |
+| channel between engines | at most 12 um | 10 um | S10 | bf8520c |
+| SLVT share | at most 28% | 0.6% engine, 0.5% top | C4 | bf8520c |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S9, S10 | bf8520c |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S9, S10 | bf8520c |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S9, S10 | bf8520c |
 
-Since the runs before this one, the verdict handshake was registered (the
+Since the earlier sign-off runs, the verdict handshake was registered (the
 ready of the verdict stream comes from a flip-flop, with skid registers at
 the engine's port and in the collector), the crossbar's read-bus registers
 are held by the bank gap and checked by the floorplan check, the lane
 registers' latency is measured by a check of its own, and each surviving
 mutant has a directed case or a written argument (Design review, section
-Mutants).
+Mutants). Last, the rule for an uncontended verdict was corrected to count a
+verdict behind a contended one of its own engine as contended. The lane probe
+now compares the latency monitor with that rule on every verdict, and the
+bench also runs with five slots (record `latency_rule`). The RTL did not
+change for it.
 
 ## Open items
 
@@ -64,16 +72,50 @@ a failed sign-off check.
 | item | figure or state | source |
 |---|---|---|
 | DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 731 of the top's 1,617 (282 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
-| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S7, S8 notes |
-| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S7, S8 notes, hand-off power table |
+| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
+| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
 | Crosstalk | no sign-off check covers it. On the trial layouts of the registered ready (E3, T5), the router's own estimate flags nothing in the engine, would add 2,980 buffers at the top, and with its crosstalk terms on reads setup at -41.7 ps (engine) and -258.6 ps (top, the engines' verdicts into the collector over the banks) | `runs/runs.rst`, record `crosstalk` |
-| Engine timing views at FF | the engine's FF view gives its outputs about 50 ps later than flat timing, which hides hold misses at the top. The top's ECO derates the engines' arcs to 60% early for hold, and only flat timing (C3) shows the hold across the boundary | `runs/runs.rst`, record `clean_signoff` |
+| Engine timing views at FF | through the engine's FF view, its verdict outputs reach the collector's next gate about 50 ps later than in flat timing (23 ps in the view's arc, 26 ps in the next gate from the slew the view gives the wire), which hides hold misses at the top. The top's ECO derates the engines' arcs to 60% early for hold, and only flat timing (C4) shows the hold across the boundary. The block's own views share the limitation | `runs/runs.rst`, record `clean_signoff`; integration notes, Hand-off views |
 | Top global route | the top's global route ends its rounds with about 1,300 tracks of overflow, which the detailed router clears with no violation | `runs/runs.rst`, record `registered_ready` |
-| Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S7, S8 size |
-| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S8 mutants, design review section Mutants |
+| Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S9, S10 size |
+| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S10 mutants, design review section Mutants |
 | Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
 | Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
-| Release | `make handoff` ran on S7 and S8 in the same clone and wrote every view, its hand-off SDC timing within 0.1 ps of the project's constraints in all twelve level, mode and corner sessions; release 1.0 (`--release` and the hand-off from one run of the release commit) is not made | `doc/integration.rst`, record `clean_signoff` |
+
+## Release 1.0
+
+Release 1.0 is commit bf8520c, built and judged as the Building and testing
+section below gives it (record `release`).
+
+Closed at the release:
+- SIGNOFF PASS under `--release` at both levels (S9, S10), with every
+  figure within the record of `runs/signoff.csv`, and every project check
+  passing (C4): scan shift through all 20 chains, reset to known outputs,
+  flat timing in both modes, flat IR at 1.25 times peak, SLVT share, clock
+  balance, the lane-register latency probe and the bench at five slots.
+- The hand-off (H2) from the same clone: its SDC times both databases
+  within 0.0 ps of the project's constraints in all twelve level, mode and
+  corner sessions.
+
+Open at the release: the items of the table above. None is a failed check.
+
+`make handoff` writes to `build/handoff/`:
+
+| view | files |
+|---|---|
+| layout | `gds/rve_top.gds` (engines and fill merged, SRAMs as black boxes), `gds/contents.txt` |
+| abstracts | `lef/rve_top.lef`, `lef/rve_engine.lef` |
+| timing models | `lib/rve_top_{SS,TT,FF}.lib`, `lib/rve_engine_{SS,TT,FF}.lib`, each written in a session of its own corner |
+| netlists | `netlist/rve_top.v`, `rve_engine.v` and their `.pg.v` versions with supply pins |
+| parasitics | `spef/rve_top_{SS,FF}.spef`, `spef/rve_engine_{SS,FF}.spef` |
+| constraints | `sdc/LEVEL.MODE.CORNER.sdc` for both levels, `func` and `shift`, SS, TT and FF, with `sdc/check.txt` |
+| IR | `ir/` maps and tables per rail for the engine, the top and flat at 1.25 times peak, with the activity files and `ir/summary.txt` |
+| power | `power.txt`, the SRAM figures and each level's power at the peak workload, marked as estimates |
+| manifest | `MANIFEST.txt` (commit, verdicts, checksums) and `SHA256SUMS` |
+
+The integration notes (`doc/integration.rst`) say what each view is for and
+what it leaves out. `runs/excerpts/handoff_release.txt` holds the release's
+manifest with the checksum of every file.
 
 ## RTL freeze
 
@@ -101,22 +143,20 @@ engine through routing and the top through placement, proves the placed
 engine equal to its RTL, holds the constraints of both levels to the
 specification's limits and checks the floorplan, scan and bump targets.
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
-sign-off, engine first, then the top, then the project's own checks. The run
-that the table above reports was made from a clean clone as
-
-    git clone REPOSITORY rve && cd rve
-    ln -s /path/to/an/empty/cache/folder build
-    make signoff THREADS=8 SIGNOFF_FLAGS=--record
-
+sign-off, engine first, then the top, then the project's own checks.
 `make handoff` collects the views for chip integration in `build/handoff/`.
-A release is made from a clean clone of the release commit, with `build/` a
-link to an empty cache folder, as
+The release, which the table above reports, was made from a clean clone of
+its commit as
 
+    git clone REPOSITORY rve && cd rve && git checkout bf8520c
+    ln -s /path/to/an/empty/cache/folder build
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
     make handoff
 
 Under `--release` the sign-off fails on any open item and compares its main
-figures with `runs/signoff.csv`, which the `--record` run wrote.
+figures with `runs/signoff.csv`. That file is written by the same command
+with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (at
+ade7f7e).
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts,
