@@ -250,8 +250,9 @@ slots (``make check-slots-bad``).
 The rule was narrower at first. It let a verdict count as uncontended behind
 any verdict of its own engine, and the monitor disagreed with it in two ways,
 both under ``backpressure`` with seeds outside the bench lists. With seed 11
-a low ``vd_ready`` at the fourth edge pushed three tied verdicts through the
-stream skid, a held port and the spare, and they still left on time, so the
+a verdict of engine 0 won the collector's rotation at the fourth edge after
+the lane edge, which pushed three tied verdicts of engine 2 through the
+stream skid, a held port and the spare. They still left on time, so the
 probe measured 7 where ``LAT_MAX`` read 6. With seed 40 a verdict left 8
 cycles after its lane edge, behind three verdicts of earlier passes that a
 stall had held for over 130 cycles, which broke the rule's own bound of

@@ -1424,9 +1424,10 @@ of 59087d1 (the signed-off RTL), found two faults with it, both in
    +test=backpressure +seed=40, three slots
    ERROR 16007.9 ns cycle 14395: candidate 525: uncontended verdict 8 cycles after its lane edge, expected 5 to 7
 
-With seed 11 a low ``vd_ready`` at the fourth edge after the lane edge sent
-three tied verdicts of engine 2 through the collector's stream skid, a held
-port and the engine's spare register. They still left on time, and the probe
+With seed 11 a verdict of engine 0 won the collector's rotation at the
+fourth edge after the lane edge, which sent three tied verdicts of engine 2
+through the collector's stream skid, a held port and the engine's spare
+register. They still left on time, and the probe
 counted the last at 7 cycles, but the latency monitor leaves out any verdict
 that waited on its way. With seed 40, engine 2 was still draining verdicts
 that a stall had held for 135 to 145 cycles when its next pass's verdicts
