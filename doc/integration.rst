@@ -189,7 +189,8 @@ database.
      - the layouts of ``fakeram_256x128`` and ``fakeregfile_64x64``, which
        stay black boxes because the kit ships none. There is no metal density
        fill. DRC ran on a sample of windows (48 of the engine's 240 and 324 of
-       the top's 1,617), and LVS traced the wires to the cells' pins without
+       the top's 1,617 in sign-off, 125 and 1,330 with further draws on the
+       same layouts, with no violation), and LVS traced the wires to the cells' pins without
        device extraction, because ASAP7 has no LVS deck
    * - ``lef/rve_top.lef``
      - the abstract for placing the block and joining its pins at the chip,

@@ -519,9 +519,9 @@ macros included, with the utilization of the core.
      - as E3 and T5
      - `crosstalk`_
    * - D1
-     - ade7f7e
+     - ade7f7e, bf8520c
      - both
-     - DRC draws on the S7 and S8 GDS
+     - DRC draws on the S7 and S8 GDS, equal to S9 and S10
      - n/a
      - n/a
      - n/a
@@ -1362,10 +1362,10 @@ drc_windows
 Sign-off runs the kit's DRC deck on a sample of the die's windows, 48 of the
 engine's 240 and 324 of the top's 1,617, and ``--seed`` draws others. We ran
 further draws with ``signoff run --only drc --seed N``, each with its own
-``--out``, on the final GDS of the same layouts as S7 and S8 (the DEFs are
-byte for byte those of the clean run, and the GDS files differ only in their
-time stamps). ``flow/drc_windows.py`` places each drawn clip on the window
-grid and counts the union:
+``--out``, on the final GDS of the same layouts as S7 and S8, which are also
+those of the release runs S9 and S10 (the DEFs are byte for byte the same,
+and the GDS files differ only in their time stamps). ``flow/drc_windows.py``
+places each drawn clip on the window grid and counts the union:
 
 .. list-table:: DRC windows covered (``flow/drc_windows.py --def``)
    :header-rows: 1
@@ -1376,36 +1376,35 @@ grid and counts the union:
      - windows with logic cells covered
      - violations
    * - engine
-     - S7 and seeds 2 to 15 (15 draws of 48)
+     - S9 and seeds 2 to 15 (15 draws of 48)
      - 125 of 240 (52%)
      - 113 of 127 (89%)
      - 0
    * - top
-     - S8 and seeds 2, 3 and 4 (4 draws of 324)
-     - 731 of 1,617 (45%)
-     - 282 of 361 (78%)
+     - S10 and seeds 2 to 14 (14 draws of 324)
+     - 1,330 of 1,617 (82%)
+     - 347 of 361 (96%)
      - 0
 
 A clip whose busiest layer does not centre on its window can land on the
-same grid cell as another, so the counts are lower bounds (S8's 324 clips
+same grid cell as another, so the counts are lower bounds (S10's 324 clips
 gave 316 cells).
 
-
 The draws favour windows with cells in them, so further seeds mostly drew
-windows already checked, and the engine's coverage levelled off near half of
-the die. Its uncovered windows are mostly the empty east end of the core,
-which holds only fill and taps, and the rule macros, which are black boxes.
-A draw at the top takes about 55 minutes, so the top got three further draws.
-More than half of the top's die lies over the four engines, whose layout is
-the engine's own GDS and is sampled by the engine's draws.
+windows already checked. The engine's coverage levelled off near half of the
+die, with one to three new windows a draw at the end. Its uncovered windows
+are mostly the empty east end of the core, which holds only fill and taps,
+and the rule macros, which are black boxes. At the top a draw takes about 55
+minutes, or 58 with four side by side, and the last four draws added 32 to
+37 windows each. More than half of the top's die lies over the four engines,
+whose layout is the engine's own GDS and is sampled by the engine's draws.
 No draw found a violation. Each run also set aside the markers of the rules
-that stock blocks break (about 24,000 in the engine's draws and 240,000 in
-the top's), as sign-off does.
+that stock blocks break (about 24,000 in the engine's draws and 233,000 to
+240,000 in the top's), as sign-off does.
 
-Not checked: the windows that no draw reached, 115 of the engine's 240 and 886 of the
-top's 1,617, among them 14 engine windows and 79 top windows that hold logic
-cells. The top does not reach most of its windows, so DRC coverage stays an
-open item.
+Not checked: the windows that no draw reached, 115 of the engine's 240 and
+287 of the top's 1,617, among them 14 engine windows and 14 top windows that
+hold logic cells. DRC coverage stays an open item.
 
 .. _latency_rule:
 

@@ -71,7 +71,7 @@ a failed sign-off check.
 
 | item | figure or state | source |
 |---|---|---|
-| DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 731 of the top's 1,617 (282 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
+| DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 1,330 of the top's 1,617 (347 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
 | LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
 | SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
 | Crosstalk | no sign-off check covers it. On the trial layouts of the registered ready (E3, T5), the router's own estimate flags nothing in the engine, would add 2,980 buffers at the top, and with its crosstalk terms on reads setup at -41.7 ps (engine) and -258.6 ps (top, the engines' verdicts into the collector over the banks) | `runs/runs.rst`, record `crosstalk` |
