@@ -48,5 +48,18 @@ proc repair_design_with_case_ports {args} {
 # estimate over the engines, which no sign-off limit asks for.
 proc repair_on_routed_wires {hold_margin setup_margin rules} {
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -skip_design \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules -exact]
+}
+
+# Timing with the router's crosstalk estimate: its coupling terms alone,
+# without the fitted sign-off terms. The setting is kept in the database, so
+# it is taken off again before a stage saves.
+proc time_with_crosstalk_terms {} {
+  set_signoff_aim
+  set_signoff_parts -fitted_terms 0 -crosstalk_terms 1
+}
+
+proc time_without_crosstalk_terms {} {
+  set_signoff_aim -off
+  set_signoff_parts -reset
 }

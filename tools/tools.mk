@@ -6,3 +6,6 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # anything the tool would otherwise drop or guess.
 LAYOUT = LAYOUT_HOOK=tools/layout_hook.tcl laypnr --no-guess -exit
 EQUIVALENCE_RUN = tools/equivalence.sh
+# The router's crosstalk estimate of a routed level, and its summary
+CROSSTALK_RUN = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -exit tools/crosstalk.tcl
+CROSSTALK_SUMMARY = python3 tools/crosstalk_summary.py
