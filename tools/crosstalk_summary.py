@@ -2,8 +2,9 @@
 """Summary of the crosstalk stage (tools/crosstalk.tcl) of one level.
 
 Reads DIR/MODE.log and the reports beside it for each mode, writes the
-summary to standard output and exits 1 on a missed target, a missing report
-or a line that it cannot read.
+summary to standard output and exits 1 on a missed target that has no row
+crosstalk:LEVEL:ITEM in the pending list, on such a row with nothing missed,
+on a missing report or on a line that it cannot read.
 """
 
 import argparse
@@ -132,7 +133,7 @@ def summarize(directory, level, modes):
             worst_terms = min(terms[(check, corner)].values())
             lines.append(f"  {name:<14}{worst_plain:>10.1f}{worst_terms:>10.1f}")
             if worst_terms < 0:
-                missed.append(f"{mode} {name} {worst_terms:.1f} ps")
+                missed.append((name.replace(" ", "_"), f"{mode} {name} {worst_terms:.1f} ps"))
         lines.append(f"  worst setup path (SS): {setup[0][1]} -> {setup[0][2]} {setup[0][0]:.1f} ps")
         lines.append(f"  worst hold path (FF):  {hold[0][1]} -> {hold[0][2]} {hold[0][0]:.1f} ps")
         lines.append(f"  failing endpoints: {failing_setup} setup, {failing_hold} hold")
@@ -147,11 +148,22 @@ def summarize(directory, level, modes):
         lines.append("  RSZ-9976 pins among blocks with slow edges: "
                      + (f"{edges[1]} over {edges[0]} ps, worst {edges[2]} at {edges[3]} ps" if edges else "0"))
         if reset:
-            missed.append(f"{mode} RSZ-9971 {reset[0]} net(s)")
+            missed.append(("RSZ-9971", f"{mode} RSZ-9971 {reset[0]} net(s), worst {reset[2]} of the supply"))
         if slew:
-            missed.append(f"{mode} RSZ-9973 {slew[0]} input(s)")
-    lines.append("missed: " + ("; ".join(missed) if missed else "none"))
+            missed.append(("RSZ-9973", f"{mode} RSZ-9973 {slew[0]} input(s), worst {slew[2]} ps"))
     return lines, missed
+
+
+def read_pending(path, level):
+    """Rows crosstalk:LEVEL:ITEM of the pending list, by item."""
+    rows = {}
+    if path is None or not path.is_file():
+        return rows
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(f"crosstalk:{level}:"):
+            rows[fields[0].split(":", 2)[2]] = fields[1] if len(fields) > 1 else ""
+    return rows
 
 
 def main():
@@ -159,14 +171,23 @@ def main():
     parser.add_argument("directory", type=pathlib.Path)
     parser.add_argument("--level", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--pending", type=pathlib.Path)
     args = parser.parse_args()
     try:
         lines, missed = summarize(args.directory, args.level, args.modes)
     except Unread as error:
         print(f"crosstalk: {error}", file=sys.stderr)
         return 1
+    pending = read_pending(args.pending, args.level)
+    failed = [text for item, text in missed if item not in pending]
+    listed = [text for item, text in missed if item in pending]
+    unused = [item for item in pending if item not in {item for item, _ in missed}]
+    lines.append("missed: " + ("; ".join(failed) if failed else "none"))
+    lines.append("pending: " + ("; ".join(listed) if listed else "none"))
+    if unused:
+        lines.append("pending rows with nothing missed, to be removed: " + ", ".join(unused))
     print("\n".join(lines))
-    return 1 if missed else 0
+    return 1 if failed or unused else 0
 
 
 if __name__ == "__main__":
