@@ -31,7 +31,7 @@ endif
 checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
   check-slots
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad check-latency-bad check-slots-bad
+  check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:

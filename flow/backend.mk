@@ -95,10 +95,51 @@ $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py
 	  --lef $(CELL_LEFS) $(ENGINE)/rve_engine.lef --cells $(CELL_GDS) --block rve_engine=$(ENGINE)/final.gds \
 	  --allow-empty 'fake.*' --out $@ > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
+# Crosstalk
+# The router's crosstalk estimate of each routed level in both modes, setup
+# at SS and hold at FF. No sign-off check covers crosstalk, so this stage
+# holds its targets, and it fails on a report that it cannot read.
+.PHONY: crosstalk crosstalk-engine crosstalk-top crosstalk-bad
+crosstalk: crosstalk-engine crosstalk-top
+crosstalk-engine: $(ENGINE)/crosstalk/summary.txt
+crosstalk-top: $(TOP)/crosstalk/summary.txt
+
+define crosstalk_stage
+mkdir -p $($(1))/crosstalk
+for mode in func shift; do \
+  $($(1)_ENV) $(BACKEND_CORNERS) MODE=$$mode STAGE=crosstalk CROSSTALK_DIR=$($(1))/crosstalk $(CROSSTALK_RUN) \
+    > $($(1))/crosstalk/$$mode.log 2>&1 || { tail -20 $($(1))/crosstalk/$$mode.log; exit 1; }; \
+done
+$(CROSSTALK_SUMMARY) $($(1))/crosstalk --level $(2) --pending signoff/pending > $($(1))/crosstalk/summary.part; \
+  status=$$?; cat $($(1))/crosstalk/summary.part; mv $($(1))/crosstalk/summary.part $@; exit $$status
+endef
+
+$(ENGINE)/crosstalk.stamp: $(ENGINE)/final.def FORCE
+	@$(STAMP) $@ $(ENGINE)/final.def tools/crosstalk.tcl tools/crosstalk_summary.py $(ENGINE_SDC) \
+	  constraints/rve_engine.shift.sdc $(wildcard signoff/pending)
+$(TOP)/crosstalk.stamp: $(TOP)/final.def FORCE
+	@$(STAMP) $@ $(TOP)/final.def tools/crosstalk.tcl tools/crosstalk_summary.py $(TOP_SDC) \
+	  constraints/rve_top.shift.sdc $(ENGINE_VIEWS) $(wildcard signoff/pending)
+$(ENGINE)/crosstalk/summary.txt: $(ENGINE)/crosstalk.stamp $(ENGINE)/final.def
+	$(call crosstalk_stage,ENGINE,rve_engine)
+$(TOP)/crosstalk/summary.txt: $(TOP)/crosstalk.stamp $(TOP)/final.def
+	$(call crosstalk_stage,TOP,rve_top)
+
+# The summary must fail on a report line that it cannot read.
+crosstalk-bad: $(ENGINE)/crosstalk/summary.txt
+	rm -rf build/crosstalk_bad
+	cp -r $(ENGINE)/crosstalk build/crosstalk_bad
+	sed -i -f tests/cases/crosstalk_spoiled.sed build/crosstalk_bad/func.crosstalk.slack.rpt
+	! cmp -s $(ENGINE)/crosstalk/func.crosstalk.slack.rpt build/crosstalk_bad/func.crosstalk.slack.rpt
+	! $(CROSSTALK_SUMMARY) build/crosstalk_bad --level rve_engine > build/crosstalk_bad/summary.txt 2>&1
+	grep 'cannot read' build/crosstalk_bad/summary.txt
+
 # Sign-off, one whole run at a time: the engine, then the top, then the
 # project's own checks on both routed levels. SIGNOFF_FLAGS can add --record.
 signoff:
+	$(MAKE) crosstalk-engine
 	$(MAKE) signoff-engine
+	$(MAKE) crosstalk-top
 	$(MAKE) signoff-top
 	$(MAKE) checks CHECK_STAGE=final
 

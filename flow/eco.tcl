@@ -23,7 +23,11 @@ if {$level eq "rve_top"} {
 # Sign-off read hold on the port paths up to 8 ps tighter than this
 # extraction does, so hold gets a margin of 10 ps here, as in the earlier
 # stages. Slew was mended before routing.
+# Repair sees the router's crosstalk estimate, so that paths slowed or sped
+# up by switching neighbours are mended with the rest.
+time_with_crosstalk_terms
 repair_on_routed_wires 10 5 $platform/rcx_patterns.rules
+time_without_crosstalk_terms
 check_routed_wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 

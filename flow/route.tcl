@@ -21,6 +21,56 @@ proc report_stage {name} {
   report_checks -path_delay min -group_path_count 5 -format full -digits 1 >> $::build/$name.paths.rpt
 }
 
+# Spacing for nets that neighbours must not disturb
+# The router's crosstalk estimate found the reset inputs able to move by up
+# to 0.7 of the supply, and the verdict streams into the collector slowed by
+# switching neighbours over the banks. These nets get twice the spacing, with
+# every buffer stage behind them, as do the clock nets.
+proc buffer_tree_nets {nets} {
+  set found {}
+  set queue $nets
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] || [$other isOutputSignal]} { lappend queue [$other getNet] }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set quiet_nets {}
+foreach name {rst_n hresetn scan_en test_mode} {
+  lappend quiet_nets [$block findNet $name]
+}
+foreach term [$block getITerms] {
+  set inst [$term getInst]
+  if {![string match u_engine* [$inst getName]]} continue
+  if {[regexp {^(vrd_|scan_en|rst_n)} [[$term getMTerm] getName]]} { lappend quiet_nets [$term getNet] }
+}
+create_ndr -name double_spacing -spacing *2 -width *1
+set quiet_nets [buffer_tree_nets $quiet_nets]
+foreach net $quiet_nets {
+  assign_ndr -ndr double_spacing -net [$net getName]
+}
+assign_ndr -ndr double_spacing -all_clocks
+
+# At the top, both reset inputs run some 120 um up the channel between the
+# engines to their first buffer at the spine, beside the scan and register
+# port wires, and double spacing still left them able to move by 0.69 of the
+# supply. These two wires get twice the width and four times the spacing.
+create_ndr -name reset_wire -spacing *4 -width *2
+foreach name {rst_n hresetn} {
+  if {[$block findNet $name] ne "NULL"} { assign_ndr -ndr reset_wire -net $name }
+}
+puts "route: double spacing on [llength $quiet_nets] nets and the clock nets"
+
 # Global route
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
