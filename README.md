@@ -16,8 +16,9 @@ empty cache folder, rebuilt both levels from the RTL to GDS and gave
 **SIGNOFF PASS** for `rve_engine` (run S9) and for `rve_top` (run S10), and
 the project's own checks passed on those layouts (run C4). `make handoff`
 then collected the views for chip integration from those runs (H2). The open
-items below are the limits of what these checks cover. No check is failing,
-so there is no `signoff/pending` list.
+items below are the limits of what these checks cover. No sign-off check is
+failing. The `signoff/pending` list holds one item of the later flow's own
+crosstalk stage (see Since release 1.0).
 
 ## Targets and results
 
@@ -74,13 +75,28 @@ a failed sign-off check.
 | DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 1,330 of the top's 1,617 (347 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
 | LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
 | SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
-| Crosstalk | no sign-off check covers it. On the trial layouts of the registered ready (E3, T5), the router's own estimate flags nothing in the engine, would add 2,980 buffers at the top, and with its crosstalk terms on reads setup at -41.7 ps (engine) and -258.6 ps (top, the engines' verdicts into the collector over the banks) | `runs/runs.rst`, record `crosstalk` |
+| Crosstalk | no sign-off check covers it. The flow's crosstalk stage, run on the release layouts (X1), reads setup at +25.6 ps (engine) and -217.9 ps (top, the engines' verdicts into the collector over the banks) and hold at -4.2 and -8.8 ps with the router's crosstalk terms on, the reset inputs able to move by 0.71 of the supply and six engine read-bus inputs over their slew limit. The flow after the release closes timing with the terms on (X3, see below) | `runs/runs.rst`, records `crosstalk`, `crosstalk_closure` |
 | Engine timing views at FF | through the engine's FF view, its verdict outputs reach the collector's next gate about 50 ps later than in flat timing (23 ps in the view's arc, 26 ps in the next gate from the slew the view gives the wire), which hides hold misses at the top. The top's ECO derates the engines' arcs to 60% early for hold, and only flat timing (C4) shows the hold across the boundary. The block's own views share the limitation | `runs/runs.rst`, record `clean_signoff`; integration notes, Hand-off views |
 | Top global route | the top's global route ends its rounds with about 1,300 tracks of overflow, which the detailed router clears with no violation | `runs/runs.rst`, record `registered_ready` |
 | Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S9, S10 size |
 | Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S10 mutants, design review section Mutants |
 | Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
 | Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
+
+## Since release 1.0
+
+The flow after the release (b805028) adds a crosstalk stage to `make
+signoff` and closes the router's crosstalk estimate on timing: its routed
+repair times with the crosstalk terms on, and the resets, scan enables,
+verdict streams and clocks are routed with double spacing. With the terms
+on, setup and hold at SS and FF are +31.8 and +11.0 ps in the engine and
++6.1 and +10.0 ps at the top, in both modes (run X3). The reset inputs of
+the top can still be moved by 0.68 of the supply, after three different
+fixes, and stand in `signoff/pending` under `crosstalk:rve_top:RSZ-9971`.
+Sign-off's slack and electrical groups pass on both levels (setup +105.8
+and +79.2 ps, hold +12.8 and +10.9 ps), but these layouts have not had a
+whole sign-off yet, so the figures of the table above still come from
+release 1.0 (record `crosstalk_closure`).
 
 ## Release 1.0
 
