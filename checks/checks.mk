@@ -31,7 +31,7 @@ endif
 checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
   check-slots
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad
+  check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad check-views-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:
@@ -288,3 +288,78 @@ check-clock-balance-bad:
 	  --engine tests/cases/clock_balance/engine.tsv --top tests/cases/clock_balance/top.tsv \
 	  --view tests/cases/clock_balance/view.lib
 	@echo "check-clock-balance-bad: the early top register was caught"
+
+# Partition views against flat timing
+# The top is timed flat and then through each level's view, one corner a
+# session. Flat timing here reads one SPEF in which every net that crosses an
+# engine's edge is a single network. An engine pin is judged at the top's
+# gates next to it, and a port of the top at the SDC's driving cell and load.
+# Every arrival, slew and slack must lie within 5 ps of flat timing. The top's
+# own views miss that (see the README's open items), so the check is not yet
+# part of the checks list.
+.PHONY: check-views check-views-bad
+
+VIEWS = $(CHECKS)/views
+VIEW_CORNERS = SS FF
+VIEW_TOLERANCE_PS = 5
+ENGINE_INSTANCES = u_engine0 u_engine1 u_engine2 u_engine3
+VIEW_TABLES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/flat_$(corner).engine.tsv $(VIEWS)/engine_view_$(corner).tsv \
+  $(VIEWS)/top_view_$(corner).tsv)
+
+# The asynchronous resets are bounded by set_max_delay alone, which a timing
+# model cannot hold. The hand-off SDC keeps that bound.
+VIEW_LEAVE_OUT = rst_n:slack_max hresetn:slack_max
+
+# $(1) is the side, $(2) the corner and $(3) the log. The caller names the
+# tables and the views.
+view_session = SIDE=$(1) CORNER=$(2) ENGINE_NETLIST=$(ENGINE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+  FLAT_SPEF=$(VIEWS)/flat_$(2).spef TOP_SPEF=$(call spef,top,$(2)) \
+  sta -no_init -no_splash -threads 1 -exit checks/view_timing.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
+$(VIEWS)/flat_%.spef: $(FLAT_SPEF) checks/view_spef.py
+	@test -n "$(call spef,top,$*)" || { echo "the views are judged on routed levels: CHECK_STAGE=final or flow"; exit 1; }
+	mkdir -p $(@D)
+	python3 checks/view_spef.py --top $(call spef,top,$*) --engine $(call spef,engine,$*) \
+	  --instances $(ENGINE_INSTANCES) --out $@.part
+	mv $@.part $@
+
+$(VIEWS)/flat_%.engine.tsv $(VIEWS)/flat_%.top.tsv: $(VIEWS)/flat_%.spef $(ENGINE_NETLIST) $(TOP_NETLIST) \
+  checks/view_timing.tcl FORCE
+	rm -f $(VIEWS)/flat_$*.engine.tsv $(VIEWS)/flat_$*.top.tsv
+	ENGINE_TABLE=$(VIEWS)/flat_$*.engine.tsv TOP_TABLE=$(VIEWS)/flat_$*.top.tsv \
+	  $(call view_session,flat,$*,$(VIEWS)/flat_$*.log)
+
+$(VIEWS)/engine_view_%.tsv: $(TOP_NETLIST) checks/view_timing.tcl FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	ENGINE_VIEW=$(ENGINE)/rve_engine_$*.lib ENGINE_TABLE=$@ $(call view_session,engine_view,$*,$(@:.tsv=.log))
+
+$(VIEWS)/top_view_%.tsv: checks/view_timing.tcl FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	TOP_VIEW=$(TOP)/rve_top_$*.lib TOP_TABLE=$@ $(call view_session,top_view,$*,$(@:.tsv=.log))
+
+check-views: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+	-$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(VIEW_TABLES)
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  python3 checks/view_compare.py --name "rve_engine $$corner" --tolerance $(VIEW_TOLERANCE_PS) \
+	    --flat $(VIEWS)/flat_$$corner.engine.tsv --view $(VIEWS)/engine_view_$$corner.tsv || status=1; \
+	  python3 checks/view_compare.py --name "rve_top $$corner" --tolerance $(VIEW_TOLERANCE_PS) \
+	    --flat $(VIEWS)/flat_$$corner.top.tsv --view $(VIEWS)/top_view_$$corner.tsv \
+	    --leave-out $(VIEW_LEAVE_OUT) || status=1; \
+	done > $(VIEWS)/summary.txt; cat $(VIEWS)/summary.txt; exit $$status
+
+# A fast engine view whose clock-to-output tables are indexed at a tenth of
+# the clock slew, which puts its outputs about 15 ps late, must fail.
+check-views-bad: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+	-$(MAKE) --no-print-directory $(VIEWS)/flat_FF.engine.tsv
+	mkdir -p $(VIEWS)/bad
+	sed -f tests/cases/view_clock_slew.sed $(ENGINE)/rve_engine_FF.lib > $(VIEWS)/bad/rve_engine_FF.lib
+	! cmp -s $(ENGINE)/rve_engine_FF.lib $(VIEWS)/bad/rve_engine_FF.lib
+	ENGINE_VIEW=$(VIEWS)/bad/rve_engine_FF.lib ENGINE_TABLE=$(VIEWS)/bad/engine_view_FF.tsv \
+	  $(call view_session,engine_view,FF,$(VIEWS)/bad/engine_view_FF.log)
+	! python3 checks/view_compare.py --name "rve_engine FF" --tolerance $(VIEW_TOLERANCE_PS) \
+	  --flat $(VIEWS)/flat_FF.engine.tsv --view $(VIEWS)/bad/engine_view_FF.tsv > $(VIEWS)/bad/summary.txt
+	cat $(VIEWS)/bad/summary.txt
+	grep -q '^FAIL rve_engine FF: [1-9][0-9]* pins over' $(VIEWS)/bad/summary.txt
+	@echo "check-views-bad: the late clock-to-output arcs were caught"

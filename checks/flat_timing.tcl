@@ -8,15 +8,7 @@ set spef_engine $::env(ENGINE_SPEF)
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 
 # Cells and macros at this corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+source checks/cell_libraries.tcl
 
 # Netlists: the engine module first, so that the top links it instead of a view
 read_verilog $::env(ENGINE_NETLIST)

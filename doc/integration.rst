@@ -208,13 +208,13 @@ database.
      - crosstalk, which no check analysed. Paths through the SRAMs rest on
        their typical-only views, with a 10% derate at every corner. The bounds
        on the clock-domain crossings are left out, which makes the model
-       tighter than the block. A model gives one delay per arc, and behind a
-       long wire it is slower than the netlist with its SPEF: at FF the
-       engine's verdict outputs reached the collector's next gate about 50 ps
-       later through the engine's model than in flat timing (23 ps in the arc
-       and 26 ps in the next gate, from the slew that the model gives the
-       wire). Hold against the block's outputs is best confirmed with the
-       netlists and SPEF, as the project's flat timing check does
+       tighter than the block. A model gives one delay per arc. Against flat
+       timing on one joined SPEF, the engine's models lie within 5 ps of the
+       netlist at every pin but hold through ``vrd_ready`` (up to 8.9 ps
+       pessimistic at SS), and the block's own models up to 10.9 ps off at
+       the AHB and scan ports, whose wires run far behind their pins. For
+       flat timing, join the two levels' SPEF into one file: read a level at
+       a time, the nets that cross an engine's edge lose their wire
    * - ``lib/rve_engine_SS.lib``, ``_TT``, ``_FF``
      - the engine's timing models, with the pin capacitances and arcs the top
        was timed with (their checksums are those of the top's sign-off run)

@@ -76,7 +76,7 @@ a failed sign-off check.
 | LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
 | SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
 | Crosstalk | no sign-off check covers it. The flow's crosstalk stage, run on the release layouts (X1), reads setup at +25.6 ps (engine) and -217.9 ps (top, the engines' verdicts into the collector over the banks) and hold at -4.2 and -8.8 ps with the router's crosstalk terms on, the reset inputs able to move by 0.71 of the supply and six engine read-bus inputs over their slew limit. The flow after the release closes timing with the terms on (X3, see below) | `runs/runs.rst`, records `crosstalk`, `crosstalk_closure` |
-| Engine timing views at FF | through the engine's FF view, its verdict outputs reach the collector's next gate about 50 ps later than in flat timing (23 ps in the view's arc, 26 ps in the next gate from the slew the view gives the wire), which hides hold misses at the top. The top's ECO derates the engines' arcs to 60% early for hold, and only flat timing (C4) shows the hold across the boundary. The block's own views share the limitation | `runs/runs.rst`, record `clean_signoff`; integration notes, Hand-off views |
+| Partition timing views and flat timing | the views were found sound and the project's flat timing check (C4) at fault. It reads one parasitics file a level, and the timer then drops the wire of every net that crosses an engine's edge. The 50 ps gap of the engine's FF view was that missing wire, so C4 is optimistic for setup and pessimistic for hold at the engines' pins. A new check (`make check-views`), which times flat on one joined parasitics file, finds the engine views within 5 ps but for hold through `vrd_ready` (-8.9 ps at SS, -5.1 at FF). The top's own views are off by up to 10.9 ps on the AHB and scan ports, whose pins lie far from their first buffers and from the clock root. The check is not yet in `make checks`, and the top ECO's early derate on the engines' arcs stays | `runs/runs.rst`, record `view_boundary` (V1) |
 | Top global route | the top's global route ends its rounds with about 1,300 tracks of overflow, which the detailed router clears with no violation | `runs/runs.rst`, record `registered_ready` |
 | Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S9, S10 size |
 | Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S10 mutants, design review section Mutants |
