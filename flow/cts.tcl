@@ -139,6 +139,22 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock ports of the top
+# The tree's root buffer stands among its sinks at the spine, 120 um from the
+# clock pins at the south edge. A buffer at each pin, in the port strip,
+# drives that wire, so that the pin sees only its own few microns, which a
+# partition view's clock pin holds. It delays every sink of its clock alike.
+if {$level eq "rve_top"} {
+  foreach clock {clk hclk} {
+    set box [[$block findBTerm $clock] getBBox]
+    insert_buffer -net $clock -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
+      -buffer_name clkport_$clock -net_name clkport_$clock
+    set buffer [[lindex [[$block findNet $clock] getITerms] 0] getInst]
+    puts "clock: [$buffer getName] at the $clock pin drives [[[$buffer findITerm Y] getNet] getName]"
+  }
+}
+
 # Timing after the tree
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1

@@ -11,14 +11,11 @@ set block [ord::get_db_block]
 
 set_level_layers_and_cells
 
-# The engines' timing views give their outputs later and slower than flat
-# timing does: at FF the verdict register reached the collector 53 ps later
-# through the view (a 155 ps arc against 132 ps, and a slow output slew),
-# which hid a hold miss of 0.9 ps that only flat timing showed. The top's
-# repair therefore takes the engines' arcs 40% early, for hold alone.
-if {$level eq "rve_top"} {
-  set_timing_derate -early -data -cell_delay 0.6 [get_cells u_engine*]
-}
+# The engines' timing views are taken as they are, with no derate of their
+# own: hold into the top through the release's FF view read 94.7 ps against
+# 93.3 ps on flat timing with one joined extraction (record view_boundary).
+# The 50 ps that an earlier flat check showed was that check dropping the
+# wire of every net across an engine's edge.
 
 # Sign-off read hold on the port paths up to 8 ps tighter than this
 # extraction does, so hold gets a margin of 10 ps here, as in the earlier

@@ -21,13 +21,37 @@ source $platform/openRoad/make_tracks.tcl
 align_routing_tracks
 puts "top die: $die_width x $die_height um, spine [expr {$spine_top - $spine_bottom}] um tall"
 
-# Standard cells live in the spine only; the grid still covers the die.
+# Standard cells live in the spine, and in a port strip below it: the
+# channel between the south engines and the edge under the south pins. The
+# south ports' buffers and the first repeaters of their nets stand there, so
+# that no port or reset drives the 120 um up the channel itself.
+set channel_left [expr {$top_edge_margin + $engine_width + $macro_halo}]
+set channel_right [expr {$top_edge_margin + $engine_width + $top_pair_gap - $macro_halo}]
+set strip_left [expr {$die_width / 2.0 - $top_port_strip / 2.0}]
+set strip_right [expr {$die_width / 2.0 + $top_port_strip / 2.0}]
+set strip_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[micron [$box yMin]] < $spine_bottom + $macro_halo || [micron [$box yMax]] > $spine_top - $macro_halo} {
-    odb::dbRow_destroy $row
+  set bottom [micron [$box yMin]]
+  set top [micron [$box yMax]]
+  if {$bottom >= $spine_bottom + $macro_halo && $top <= $spine_top - $macro_halo} continue
+  if {$top <= $spine_bottom - $macro_halo} {
+    if {$top <= $top_edge_margin - $macro_halo} {
+      lassign [list $strip_left $strip_right] left right
+    } else {
+      lassign [list $channel_left $channel_right] left right
+    }
+    set origin [micron [$box xMin]]
+    set first [expr {int(ceil(($left - $origin) / $site_width))}]
+    set sites [expr {int(floor(($right - $origin) / $site_width)) - $first}]
+    odb::dbRow_create $block [$row getName]_port [$row getSite] \
+      [expr {[$box xMin] + round($first * $site_width * $dbu)}] [$box yMin] \
+      [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+    incr strip_rows
   }
+  odb::dbRow_destroy $row
 }
+puts "top port strip: $strip_rows rows"
 
 # place_macro puts the pins of mirrored copies on the routing tracks, which
 # the detailed router needs to reach them.
@@ -74,10 +98,14 @@ place_fixed $queue 20.0 $queue_y R0
 # Pins: ingress west and verdicts east along the spine, the rest south at the channel
 set_io_pin_constraint -pin_names [get_ports pf_*] -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names [get_ports vd_*] -region right:$spine_bottom-$spine_top
+# The clocks and the asynchronous resets enter at the foot of the channel
+# between the south engines, which they climb with their repeaters.
+set channel_ports {clk hclk rst_n hresetn}
+set_io_pin_constraint -pin_names $channel_ports -region bottom:[expr {$centre - 3.0}]-[expr {$centre + 3.0}]
 set south_ports {}
 foreach term [$block getBTerms] {
   set name [$term getName]
-  if {[string match pf_* $name] || [string match vd_* $name]} continue
+  if {[string match pf_* $name] || [string match vd_* $name] || $name in $channel_ports} continue
   if {[[$term getNet] getSigType] in {POWER GROUND}} continue
   lappend south_ports $name
 }

@@ -56,6 +56,165 @@ if {$level eq "rve_top"} {
   puts "crossbar: [llength [$north getRegionInsts]] cells north, [llength [$south getRegionInsts]] south"
 }
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that its flip-flop or
+# gate never sees the outside load directly. Later repairs would remove some
+# of them for speed, so they are kept out of reach. At the top, repair also
+# put buffers on the ports' own nets, away from the pins, so those nets are
+# kept out of reach there too.
+proc buffer_and_keep_ports {keep_nets} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+  set buffers {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend buffers $inst
+    }
+  }
+  foreach inst [expr {$keep_nets ? $buffers : {}}] {
+    foreach member [$inst getITerms] {
+      set net [$member getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+  return $buffers
+}
+
+# Where a cell may stand next to a port pin: the core edge nearest the pin
+proc beside_pin {term master} {
+  set core [$::block getCoreArea]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  list $x $y
+}
+
+# A free legal spot for a cell near (x, y), in rows that stand within 20 um,
+# around the fixed cells and the cells already taken by this procedure
+proc take_spot {inst x y} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {20 * $dbu}]
+  if {![info exists ::spot_taken]} {
+    set ::spot_taken {}
+    foreach other [$::block getInsts] {
+      if {[$other isFixed] && ![[$other getMaster] isBlock]} {
+        set box [$other getBBox]
+        dict lappend ::spot_taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set best ""
+  set best_cost 1e30
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $y)}]
+    if {$dy > $reach || $dy >= $best_cost} continue
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + max(0, round(double($x - [$box xMin]) / $site)) * $site}]
+    set taken [expr {[dict exists $::spot_taken [$box yMin]] ? [dict get $::spot_taken [$box yMin]] : {}}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      set free 0
+      foreach left [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+        set free 1
+        foreach span $taken {
+          if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set free 0; break }
+        }
+        if {$free} break
+      }
+      if {$free} {
+        set cost [expr {$dy + abs($left - $x)}]
+        if {$cost < $best_cost} {
+          set best [list $left [$box yMin] [$row getOrient]]
+          set best_cost $cost
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free spot within 20 um of ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) for [$inst getName]"
+  }
+  lassign $best left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus LOCKED
+  dict lappend ::spot_taken $bottom [list $left [expr {$left + $width}]]
+}
+
+# Ports of the top
+# Each port's buffer stands at its pin, so that the pin sees only its own few
+# microns of wire, which the block's timing view holds as a pin capacitance.
+# The south ports' buffers stand in the port strip and drive the run of about
+# 120 um up the channel, so they are BUFx4. They are placed and locked before
+# global placement, which then places the logic around them.
+if {$level eq "rve_top"} {
+  set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set core_bottom [[$block getCoreArea] yMin]
+  set port_buffers [buffer_and_keep_ports 1]
+  foreach inst $port_buffers {
+    set term ""
+    foreach member [$inst getITerms] {
+      set net [$member getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+        set term [lindex [$net getBTerms] 0]
+      }
+    }
+    if {[[$term getBBox] yMin] <= $core_bottom} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $port_master
+      $inst setDoNotTouch 1
+    }
+    take_spot $inst {*}[beside_pin $term [$inst getMaster]]
+  }
+
+  # The asynchronous resets climb the channel from their port buffers through
+  # a repeater every 32 um, so that no stretch of them is long enough for
+  # switching neighbours to move it far. The chain is built from the spine
+  # downwards: each buffer takes over all loads of the net before it.
+  set dbu [$block getDbUnitsPerMicron]
+  set repeaters {}
+  foreach reset {rst_n hresetn} {
+    set term [$block findBTerm $reset]
+    lassign [beside_pin $term $port_master] x
+    set port_buffer [[lindex [[$block findNet $reset] getITerms] 0] getInst]
+    $port_buffer setDoNotTouch 0
+    foreach y {96.0 64.0 32.0} {
+      set net [[$port_buffer findITerm Y] getNet]
+      set inst [sta::sta_to_db_inst [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {$x / double($dbu)}] $y] -buffer_name ${reset}_repeat -net_name ${reset}_repeat]]
+      take_spot $inst $x [expr {round($y * $dbu)}]
+      lappend repeaters $inst
+    }
+    $port_buffer setDoNotTouch 1
+  }
+  foreach inst $repeaters {
+    $inst setDoNotTouch 1
+    lappend port_buffers $inst
+  }
+
+  # The channel and the strip are kept for the ports' buffers and the
+  # repeaters that repair puts on their nets: a soft blockage keeps global
+  # placement out. Left free, it drew AHB registers down the channel after
+  # their port buffers, and their clock arrived 220 ps after the others.
+  set strip_top 0
+  foreach engine [$block getInsts] {
+    if {[[$engine getMaster] getName] ne "rve_engine"} continue
+    set box [$engine getBBox]
+    if {[$box yMin] < [[$block getDieArea] yMax] / 2} { set strip_top [expr {max($strip_top, [$box yMax])}] }
+  }
+  set die [$block getDieArea]
+  set blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_top]
+  $blockage setSoft
+  puts "ports: [llength $port_buffers] buffers locked at their pins, soft blockage up to [expr {$strip_top / double($dbu)}] um"
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Scan chains
@@ -68,15 +227,9 @@ if {$level eq "rve_engine"} {
     hclk [list scan_in\[19\] scan_out\[19\]]]
 }
 
-# Port buffers
-# Every switching port gets a buffer of its own, so that its flip-flop or
-# gate never sees the outside load directly. Later repairs would remove some
-# of them for speed, so they are kept out of reach.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-foreach inst [$block getInsts] {
-  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
+# The engine's port buffers are placed with the logic, after global placement.
+if {$level ne "rve_top"} {
+  buffer_and_keep_ports 0
 }
 
 estimate_parasitics -placement

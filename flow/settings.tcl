@@ -13,6 +13,7 @@ set engine_chains 4
 # Top level
 set top_edge_margin 5.0
 set top_pair_gap 10.0
+set top_port_strip 70.0
 set top_bank_group_gap 20.0
 set top_bank_channel 10.0
 set top_macro_halo 2.0
