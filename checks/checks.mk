@@ -202,10 +202,15 @@ check-reset-x-bad:
 # netlists have no parasitics and no clock tree, so only a routed run counts.
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_REPORTS = $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).rpt)
+# Each routed corner is timed on one SPEF in which every net that crosses an
+# engine's edge is a single network (checks/view_spef.py joins the levels'
+# files). With one SPEF a level, the timer dropped the wire of each such net.
 FLAT_SPEF = $(foreach level,engine top,$(foreach corner,SS FF,$(call spef,$(level),$(corner))))
-flat_spef = TOP_SPEF=$(call spef,top,$(1)) ENGINE_SPEF=$(call spef,engine,$(1))
+VIEWS = $(CHECKS)/views
+JOINED_SPEF = $(if $(call spef,top,SS),$(VIEWS)/flat_SS.spef $(VIEWS)/flat_FF.spef)
+flat_spef = FLAT_SPEF=$(if $(call spef,top,$(1)),$(VIEWS)/flat_$(1).spef)
 
-$(CHECKS)/flat/%.rpt: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) checks/flat_timing.tcl FORCE
+$(CHECKS)/flat/%.rpt: $(ENGINE_NETLIST) $(TOP_NETLIST) $(JOINED_SPEF) checks/flat_timing.tcl FORCE
 	mkdir -p $(@D)
 	rm -f $@
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
@@ -213,12 +218,12 @@ $(CHECKS)/flat/%.rpt: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) checks/flat_
 	  EXTRA_SDC=$(FLAT_EXTRA_SDC) sta -no_init -no_splash -threads 1 -exit checks/flat_timing.tcl > $(@:.rpt=.log) 2>&1 \
 	  || { tail -5 $(@:.rpt=.log); exit 1; }
 
-check-flat-timing: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+check-flat-timing: $(ENGINE_NETLIST) $(TOP_NETLIST) $(JOINED_SPEF)
 	-$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(FLAT_REPORTS)
 	python3 checks/slack_table.py $(FLAT_REPORTS) > $(CHECKS)/flat/summary.txt; status=$$?; \
 	  cat $(CHECKS)/flat/summary.txt; exit $$status
 
-check-flat-timing-bad: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+check-flat-timing-bad: $(ENGINE_NETLIST) $(TOP_NETLIST) $(JOINED_SPEF)
 	-$(MAKE) --no-print-directory CHECKS=$(CHECKS)/bad FLAT_EXTRA_SDC=tests/cases/flat_timing_margin.sdc \
 	  $(CHECKS)/bad/flat/func_SS.rpt
 	! python3 checks/slack_table.py $(CHECKS)/bad/flat/func_SS.rpt
@@ -299,7 +304,6 @@ check-clock-balance-bad:
 # part of the checks list.
 .PHONY: check-views check-views-bad
 
-VIEWS = $(CHECKS)/views
 VIEW_CORNERS = SS FF
 VIEW_TOLERANCE_PS = 5
 ENGINE_INSTANCES = u_engine0 u_engine1 u_engine2 u_engine3
@@ -307,8 +311,10 @@ VIEW_TABLES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/flat_$(corner).engine.ts
   $(VIEWS)/top_view_$(corner).tsv)
 
 # The asynchronous resets are bounded by set_max_delay alone, which a timing
-# model cannot hold. The hand-off SDC keeps that bound.
-VIEW_LEAVE_OUT = rst_n:slack_max hresetn:slack_max
+# model cannot hold. The hand-off SDC keeps that bound. scan_en's worst
+# setup path in flat timing ends at AHB registers on hclk, under the
+# set_max_delay between the two clocks, which the model cannot hold either.
+VIEW_LEAVE_OUT = rst_n:slack_max hresetn:slack_max scan_en:slack_max
 
 # $(1) is the side, $(2) the corner and $(3) the log. The caller names the
 # tables and the views.

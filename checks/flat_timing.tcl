@@ -3,9 +3,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
-set spef_top $::env(TOP_SPEF)
-set spef_engine $::env(ENGINE_SPEF)
-set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+set spef $::env(FLAT_SPEF)
 
 # Cells and macros at this corner
 source checks/cell_libraries.tcl
@@ -15,12 +13,10 @@ read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design rve_top
 
-# Parasitics, each engine copy with its own annotation
-if {$spef_top ne ""} {
-  foreach engine $engines {
-    read_spef -path $engine $spef_engine
-  }
-  read_spef $spef_top
+# Parasitics: one file in which each net that crosses an engine's edge is a
+# single network, from the driver inside an engine to the loads at the top
+if {$spef ne ""} {
+  read_spef $spef
   set ::clock_tree_built 1
 } else {
   puts "flat_timing: no parasitics, ideal clocks (development run on a placed netlist)"
