@@ -45,19 +45,22 @@ our port registers see the same edge.
      - TT, 0.7 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``clk``
-     - 419 ps
-     - 311 ps
-     - 250 ps
+     - 456 ps
+     - 344 ps
+     - 279 ps
    * - ``hclk``
-     - 151 ps
-     - 112 ps
-     - 90 ps
+     - 201 ps
+     - 156 ps
+     - 128 ps
 
 These figures are the mean clock arrivals at the port registers that the
-release sign-off run of the routed block (S10 in the run table, commit bf8520c)
-reported, with the block's clock pins driven by a BUFx4. The port registers
-of ``clk`` lie within 43 ps of that mean at SS, 28 ps at TT and 20 ps at FF
-(the limit is 55.5 ps), and those of ``hclk`` within 2 ps.
+release sign-off run of the routed block (S14 in the run table, commit
+753e0bb) reported, with the block's clock pins driven by a BUFx4. The port
+registers of ``clk`` lie within 41 ps of that mean at SS, 29 ps at TT and
+23 ps at FF (the limit is 55.5 ps), and those of ``hclk`` within 3 ps. Each
+clock pin drives a BUFx12 beside it, at the foot of the channel between the
+south engines, which feeds the tree's root at the spine; release 1.0 had no
+such buffer and gave 419, 311 and 250 ps for ``clk``.
 
 Port budgets
 ============
@@ -205,16 +208,24 @@ database.
      - timing models of the block at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
        FF (0.77 V, 0 C), each written in a session of its own corner from the
        routed and extracted layout, without a driver cell on the clock pins
-     - crosstalk, which no check analysed. Paths through the SRAMs rest on
-       their typical-only views, with a 10% derate at every corner. The bounds
-       on the clock-domain crossings are left out, which makes the model
-       tighter than the block. A model gives one delay per arc. Against flat
-       timing on one joined SPEF, the engine's models lie within 5 ps of the
-       netlist at every pin but hold through ``vrd_ready`` (up to 8.9 ps
-       pessimistic at SS), and the block's own models up to 10.9 ps off at
-       the AHB and scan ports, whose wires run far behind their pins. For
-       flat timing, join the two levels' SPEF into one file: read a level at
-       a time, the nets that cross an engine's edge lose their wire
+     - crosstalk, which no sign-off check analyses (the flow's crosstalk
+       stage times the layouts with the router's estimate, and its margins
+       are in the README). Paths through the SRAMs rest on their
+       typical-only views, with a 10% derate at every corner. The bounds on
+       the clock-domain crossings are left out, which makes the model
+       tighter than the block. A model gives one delay per arc. The models
+       were written from the flow's own extraction. Against flat timing on
+       that extraction, joined into one SPEF (run V2), the engine's models
+       lie within 5 ps of the netlist at every pin but hold through
+       ``vrd_ready`` (up to 8.1 ps pessimistic at SS), and the block's own
+       models at every port but hold through ``vd_ready`` (7.3 ps
+       pessimistic at SS); ``scan_en``'s setup into ``clk`` registers reads
+       up to 22 ps optimistic. Against sign-off's extraction (run V3) the
+       models differ by up to 11 ps (engine, SS) and 18 ps (block, FF),
+       since the two extractions differ by that much: add that margin, or
+       time flat. For flat timing, join the two levels' SPEF into one file:
+       read a level at a time, the nets that cross an engine's edge lose
+       their wire
    * - ``lib/rve_engine_SS.lib``, ``_TT``, ``_FF``
      - the engine's timing models, with the pin capacitances and arcs the top
        was timed with (their checksums are those of the top's sign-off run)
@@ -273,15 +284,17 @@ Sign-off state
 .. figure:: images/ir_flat_VDD.png
 
    Static drop on VDD at 1.25 times peak power, flat, from the release's
-   hand-off (H2, on S9 and S10), equal to run C4 (the scale runs to 3%). The
+   hand-off (H3, on S13 and S14), equal to run C5 (the scale runs to 3%). The
    other maps are ``doc/images/ir_*.png``.
 
-Release 1.0 is commit bf8520c. One ``make signoff`` with ``--release`` from a
+Release 1.1 is commit 753e0bb. One ``make signoff`` with ``--release`` from a
 clean clone of it rebuilt both levels and gave SIGNOFF PASS for the engine
-(S9) and the top (S10), the project's own checks passed on them (C4), and
-``make handoff`` in the same clone wrote the views above (H2). At the peak workload at TT an engine takes
-28.1 mW and the block 169.0 mW, SRAM estimates included. The static drop at
-that power is 0.39% in an engine against its share of 0.6% and 1.67% in the
-top's grid against 1.8%, and flat at 1.25 times peak it is 2.12% against 3%.
+(S13) and the top (S14); the project's own checks passed on them but for the
+clock balance, 3.4 ps outside its window at SS (C5), and ``make handoff`` in
+the same clone wrote the views above (H3). At the peak workload at TT an
+engine takes 28.0 mW and the block 169.5 mW, SRAM estimates included. The
+static drop at that power is 0.39% in an engine against its share of 0.6%
+and 1.62% in the top's grid against 1.8%, and flat at 1.25 times peak it is
+2.12% against 3%.
 The README lists what remains open. The SRAM power figures remain estimates
 whatever the sign-off result.

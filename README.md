@@ -10,112 +10,122 @@ verdict collector and an AHB-Lite register port, 25 SRAM macros in all.
 
 ![The top level as routed: four mirrored engines around the payload-buffer spine](doc/images/rve_top.png)
 
-This is release 1.0, commit bf8520c. One `make signoff` with
-`--release` from a clean clone of that commit, with `build/` a link to an
-empty cache folder, rebuilt both levels from the RTL to GDS and gave
-**SIGNOFF PASS** for `rve_engine` (run S9) and for `rve_top` (run S10), and
-the project's own checks passed on those layouts (run C4). `make handoff`
-then collected the views for chip integration from those runs (H2). The open
-items below are the limits of what these checks cover. No sign-off check is
-failing. The `signoff/pending` list holds one item of the later flow's own
-crosstalk stage (see Since release 1.0).
+This is release 1.1, commit 753e0bb. One `make signoff` with `--release`
+from a clean clone of that commit, with `build/` a link to an empty cache
+folder, rebuilt both levels from the RTL to GDS, ran the crosstalk stage and
+gave **SIGNOFF PASS** for `rve_engine` (run S13) and for `rve_top` (run
+S14). The project's own checks then ran on those layouts (run C5) and
+passed but for the clock balance, which missed its window by 3.4 ps at SS on
+eight registers, so the `make signoff` command as a whole ended in that
+failure. `make handoff` then collected the views for chip integration from
+those runs (H3). No sign-off check is failing, and no item is pending
+(`signoff/pending` held one and was removed); the open items below, the
+clock balance and the partition views among them, are what is not closed.
+
+## Releases
+
+| release | commit | what changed | sign-off runs |
+|---|---|---|---|
+| 1.0 | bf8520c | the full-size design signed off | S9, S10, checks C4, hand-off H2 |
+| 1.1 | 753e0bb | crosstalk stage in `make signoff`; routed repair with the router's crosstalk terms; double spacing on resets, scan enables, verdict streams and clocks; a port strip at the top with every port buffer at its pin, clock pins buffered and the resets repeated; no early derate in the top's ECO; flat timing and the view check on one joined SPEF | S13, S14, checks C5, hand-off H3 |
+
+Release 1.0 stays buildable from its commit, with the commands of the
+Building and testing section and `git checkout bf8520c`.
 
 ## Targets and results
 
 Every figure below comes from that one run, which `runs/runs.rst` records
-(record `release`): S9 is its sign-off of the engine, S10 that of the top
-and C4 its `make checks CHECK_STAGE=final`, all at commit bf8520c. The
-layouts are byte for byte those of the `--record` run at ade7f7e (S7, S8),
-whose figures `runs/signoff.csv` holds and the release run met.
+(record `release_1_1`): S13 is its sign-off of the engine, S14 that of the
+top, X9 its crosstalk stage and C5 its `make checks CHECK_STAGE=final`, all
+at commit 753e0bb. The layouts are those of the `--record` run (S11, S12),
+whose figures `runs/signoff.csv` holds and the release run met exactly. The
+view check alone ran on the record run's layouts (V2 on the flow's
+parasitics, V3 on sign-off's), which the release rebuilt identically.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +102.9 ps | S9 | bf8520c |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +38.7 ps | S10 | bf8520c |
-| hold, every mode and corner, engine | >= 0 | +13.1 ps (FF) | S9 | bf8520c |
-| hold, every mode and corner, top | >= 0 | +10.2 ps (FF) | S10 | bf8520c |
-| flat timing across the hierarchy, both modes | >= 0 | +75 ps setup (SS), +10 ps hold (FF), +2 ps at the ports | C4 | bf8520c |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S9, S10 | bf8520c |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S9, S10 | bf8520c |
-| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`, equal to the lane-register measurement of C4) | S10, C4 | bf8520c |
-| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S9 | bf8520c |
-| static IR drop, top | 1.8% | 1.67% (VDD), 1.30% (VSS) | S10 | bf8520c |
-| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C4 | bf8520c |
-| power, peak workload, TT | none | 28.1 mW an engine, 169.0 mW the block (SRAMs estimated) | S9, S10 | bf8520c |
-| clock skew at port registers | 55.5 ps | 17.3 ps engine, 43.3 ps top (SS) | S9, S10 | bf8520c |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S9 | bf8520c |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,859 | S10 | bf8520c |
-| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S9, S10 | bf8520c |
-| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S9 | bf8520c |
-| channel between engines | at most 12 um | 10 um | S10 | bf8520c |
-| SLVT share | at most 28% | 0.6% engine, 0.5% top | C4 | bf8520c |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S9, S10 | bf8520c |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S9, S10 | bf8520c |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S9, S10 | bf8520c |
-
-Since the earlier sign-off runs, the verdict handshake was registered (the
-ready of the verdict stream comes from a flip-flop, with skid registers at
-the engine's port and in the collector), the crossbar's read-bus registers
-are held by the bank gap and checked by the floorplan check, the lane
-registers' latency is measured by a check of its own, and each surviving
-mutant has a directed case or a written argument (Design review, section
-Mutants). Last, the rule for an uncontended verdict was corrected to count a
-verdict behind a contended one of its own engine as contended. The lane probe
-now compares the latency monitor with that rule on every verdict, and the
-bench also runs with five slots (record `latency_rule`). The RTL did not
-change for it.
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +105.8 ps | S13 | 753e0bb |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +75.1 ps | S14 | 753e0bb |
+| hold, every mode and corner, engine | >= 0 | +12.8 ps (FF) | S13 | 753e0bb |
+| hold, every mode and corner, top | >= 0 | +10.9 ps (FF) | S14 | 753e0bb |
+| flat timing across the hierarchy, both modes, one joined SPEF | >= 0 | +144 ps setup (SS), +11 ps hold (FF), +97 and +11 ps at the ports | C5 | 753e0bb |
+| router's crosstalk estimate, both modes, SS setup and FF hold | slack >= 0, no reset or block input warned | engine +31.8 ps setup, +11.0 ps hold; top +5.7 and +7.1 ps (`func`), +401.7 and +10.1 ps (`shift`); no reset or block input warned | X9 | 753e0bb |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S13, S14 | 753e0bb |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S13, S14 | 753e0bb |
+| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`) | S14 | 753e0bb |
+| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S13 | 753e0bb |
+| static IR drop, top | 1.8% | 1.62% (VDD), 1.45% (VSS) | S14 | 753e0bb |
+| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C5 | 753e0bb |
+| power, peak workload, TT | none | 28.0 mW an engine, 169.5 mW the block (SRAMs estimated) | S13, S14 | 753e0bb |
+| clock skew at port registers | 55.5 ps | 16.9 ps engine, 41.4 ps top (SS) | S13, S14 | 753e0bb |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S13 | 753e0bb |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,796 | S14 | 753e0bb |
+| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S13, S14 | 753e0bb |
+| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S13 | 753e0bb |
+| channel between engines | at most 12 um | 10 um | S14 | 753e0bb |
+| SLVT share | at most 28% | 0.8% engine, 2.0% top | C5 | 753e0bb |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S13, S14 | 753e0bb |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S13, S14 | 753e0bb |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S13, S14 | 753e0bb |
+| partition views against flat timing | within 5 ps at every boundary pin | missed: within 5 ps on the extraction that wrote them except hold through `vrd_ready` (-8.1 ps, four engine pins) and `vd_ready` (-7.3 ps), SS; up to 11 ps (engine) and 18 ps (top) off on sign-off's extraction | V2, V3 | bcad107 layouts |
+| clock balance, top sinks against each engine's registers | within 56 ps | missed at SS: 8 registers 3.4 ps late against `u_engine2`; FF within | C5 | 753e0bb |
 
 ## Open items
 
-Each item below was seen in a run or found by reading, and none of them is
-a failed sign-off check.
+Each item below was seen in a run or found by reading. None is a failed
+sign-off check; the clock balance is a failed check of the project's own.
 
 | item | figure or state | source |
 |---|---|---|
+| Clock balance | the project's check fails at SS: the eight `u_dispatch.g_pass[3].handle` registers are clocked at 528.5 ps, 3.4 ps later than the 56 ps window allows against `u_engine2`'s registers (432.9 to 469.1 ps). FF passes. `make signoff` stops at this check, so the latency and five-slot checks were run after it in the same clone | C5, `runs/runs.rst`, record `release_1_1` |
+| Partition timing views | the views were written from the flow's own extraction. On that extraction, joined into one SPEF, they lie within 5 ps of flat timing at every boundary pin but hold through each engine's `vrd_ready` (-7.9 to -8.1 ps at SS) and through the top's `vd_ready` (-7.3 ps at SS), pessimistic in both (V2). A buffer beside each `vrd_ready` pin did not change the gap (X8), and its cause was not found. `scan_en`'s setup is left out of the check, since its worst flat path is bounded by a `set_max_delay` that no model holds; into `clk` registers the view reads up to 22 ps optimistic. On sign-off's extraction the views are off by up to 11 ps (engine, SS) and 18 ps (top, FF), the gap between the two extractors (V3); writing the views from sign-off's parasitics changes the top's layout and was not done. `make check-views` fails, so it is not in `make checks` | `runs/runs.rst`, record `view_boundary` (V3) |
+| Crosstalk | no sign-off check covers it. The flow's crosstalk stage closes the router's estimate (see the table above), but its warning of slow edges among the blocks gives only a count and the worst pin (2,388 pins of the top over 71.3 ps, worst `rebuffer377/A`, a data buffer, at 157.0 ps), so whether a clock, reset, scan enable or macro input is among them is not known. Couplings between a top wire on M7 and an engine wire below it are extracted at neither level | X9, `runs/runs.rst`, records `crosstalk_resets_clocks`, `port_strip` |
 | DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 1,330 of the top's 1,617 (347 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
 | LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
 | SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
-| Crosstalk | no sign-off check covers it. The flow's crosstalk stage, run on the release layouts (X1), reads setup at +25.6 ps (engine) and -217.9 ps (top, the engines' verdicts into the collector over the banks) and hold at -4.2 and -8.8 ps with the router's crosstalk terms on, the reset inputs able to move by 0.71 of the supply and six engine read-bus inputs over their slew limit. The flow after the release closes timing with the terms on (X3, see below) | `runs/runs.rst`, records `crosstalk`, `crosstalk_closure` |
-| Partition timing views and flat timing | the views were found sound and the project's flat timing check (C4) at fault. It reads one parasitics file a level, and the timer then drops the wire of every net that crosses an engine's edge. The 50 ps gap of the engine's FF view was that missing wire, so C4 is optimistic for setup and pessimistic for hold at the engines' pins. A new check (`make check-views`), which times flat on one joined parasitics file, finds the engine views within 5 ps but for hold through `vrd_ready` (-8.9 ps at SS, -5.1 at FF). The top's own views are off by up to 10.9 ps on the AHB and scan ports, whose pins lie far from their first buffers and from the clock root. The check is not yet in `make checks`, and the top ECO's early derate on the engines' arcs stays | `runs/runs.rst`, record `view_boundary` (V1) |
-| Top global route | the top's global route ends its rounds with about 1,300 tracks of overflow, which the detailed router clears with no violation | `runs/runs.rst`, record `registered_ready` |
-| Size | about 132,400 cells as synthesized (4 x 28,885 + 16,859), against about 113,000 estimated; each level stays within its ceiling | S9, S10 size |
-| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S10 mutants, design review section Mutants |
+| Top global route | the top's global route ends its rounds with 1,980 gcell edges short of tracks, which the detailed router clears with no violation | `runs/runs.rst`, record `port_strip` |
+| Size | about 132,300 cells as synthesized (4 x 28,885 + 16,796), against about 113,000 estimated; each level stays within its ceiling | S13, S14 size |
+| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S14 mutants, design review section Mutants |
 | Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
 | Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
 
-## Since release 1.0
+## Release 1.1
 
-The flow after the release (b805028) adds a crosstalk stage to `make
-signoff` and closes the router's crosstalk estimate on timing: its routed
-repair times with the crosstalk terms on, and the resets, scan enables,
-verdict streams and clocks are routed with double spacing. With the terms
-on, setup and hold at SS and FF are +31.8 and +11.0 ps in the engine and
-+6.1 and +10.0 ps at the top, in both modes (run X3). The reset inputs of
-the top can still be moved by 0.68 of the supply, after three different
-fixes, and stand in `signoff/pending` under `crosstalk:rve_top:RSZ-9971`.
-Sign-off's slack and electrical groups pass on both levels (setup +105.8
-and +79.2 ps, hold +12.8 and +10.9 ps), but these layouts have not had a
-whole sign-off yet, so the figures of the table above still come from
-release 1.0 (record `crosstalk_closure`).
+Release 1.1 is commit 753e0bb, built and judged as the Building and testing
+section gives it (record `release_1_1`). The RTL is that of release 1.0;
+every change is in the floorplan, the routing and the flow.
 
-## Release 1.0
+What changed, each judged on the routed layouts with the crosstalk stage
+(records `crosstalk_closure`, `port_strip` and the four class records
+`crosstalk_resets_clocks`, `crosstalk_long_buses`, `crosstalk_window_gates`
+and `crosstalk_sram_hold`):
+- A crosstalk stage in `make signoff` (`make crosstalk`), ahead of each
+  level's sign-off. It times both modes, setup at SS and hold at FF, with
+  the router's crosstalk terms on and off, and fails on a negative slack,
+  a reset that neighbours could flip or a block input pushed over its slew
+  limit. It was seen to fail on a spoiled report (`make crosstalk-bad`).
+- The routed repair of both ECO rounds times with those terms and exact
+  extraction; the resets, scan enables, `test_mode`, the verdict streams
+  and the clocks are routed with double spacing.
+- A port strip at the top: rows in the channel between the south engines
+  and under the south pins, every port buffer locked beside its pin, a
+  buffer at each clock pin and a repeater every 32 um up the channel on
+  each reset. The reset inputs' noise warning, still there after three
+  fixes of spacing and layer, is gone (0, was 0.71 of the supply), and the
+  top's views agree with flat timing at the ports.
+- The top's ECO no longer derates the engines' arcs. The 50 ps that the
+  engine's view seemed to add was the flat check leaving out the wire of
+  every net across an engine's edge; the flat check and the view check now
+  read one joined SPEF.
 
-Release 1.0 is commit bf8520c, built and judged as the Building and testing
-section below gives it (record `release`).
+Figures against release 1.0 (S9, S10), with the crosstalk terms on from
+the flow's own stage: engine setup +25.6 to +31.8 ps and hold -4.2 to
++11.0 ps; top setup -217.9 to +5.7 ps and hold -8.8 to +7.1 ps; reset noise
+warnings 2 to 0; block inputs over their slew limit 6 to 0. The engine has
+189 more cells (hold buffers) and 1.0% more wire; the top has 1,704 fewer
+cells than release 1.0's top and 3.5% more wire.
 
-Closed at the release:
-- SIGNOFF PASS under `--release` at both levels (S9, S10), with every
-  figure within the record of `runs/signoff.csv`, and every project check
-  passing (C4): scan shift through all 20 chains, reset to known outputs,
-  flat timing in both modes, flat IR at 1.25 times peak, SLVT share, clock
-  balance, the lane-register latency probe and the bench at five slots.
-- The hand-off (H2) from the same clone: its SDC times both databases
-  within 0.0 ps of the project's constraints in all twelve level, mode and
-  corner sessions.
-
-Open at the release: the items of the table above. None is a failed check.
-
-`make handoff` writes to `build/handoff/`:
+`make handoff` writes to `build/handoff/` (H3):
 
 | view | files |
 |---|---|
@@ -130,8 +140,39 @@ Open at the release: the items of the table above. None is a failed check.
 | manifest | `MANIFEST.txt` (commit, verdicts, checksums) and `SHA256SUMS` |
 
 The integration notes (`doc/integration.rst`) say what each view is for and
-what it leaves out. `runs/excerpts/handoff_release.txt` holds the release's
-manifest with the checksum of every file.
+what it leaves out. `runs/excerpts/handoff_release_1_1.txt` holds the
+release's manifest with the checksum of every file.
+
+## Release 1.0
+
+Release 1.0 is commit bf8520c, built and judged as the Building and testing
+section below gives it, with that commit checked out (record `release`).
+
+Closed at the release:
+- SIGNOFF PASS under `--release` at both levels (S9, S10), with every
+  figure within the record of `runs/signoff.csv`, and every project check
+  passing (C4): scan shift through all 20 chains, reset to known outputs,
+  flat timing in both modes, flat IR at 1.25 times peak, SLVT share, clock
+  balance, the lane-register latency probe and the bench at five slots.
+- The hand-off (H2) from the same clone: its SDC times both databases
+  within 0.0 ps of the project's constraints in all twelve level, mode and
+  corner sessions.
+
+Open at the release: the items of the table that release 1.0's README
+listed (at bf8520c). None was a failed check. Its hand-off manifest is
+`runs/excerpts/handoff_release.txt`.
+
+Before release 1.0 the verdict handshake was registered (the
+ready of the verdict stream comes from a flip-flop, with skid registers at
+the engine's port and in the collector), the crossbar's read-bus registers
+are held by the bank gap and checked by the floorplan check, the lane
+registers' latency is measured by a check of its own, and each surviving
+mutant has a directed case or a written argument (Design review, section
+Mutants). Last, the rule for an uncontended verdict was corrected to count a
+verdict behind a contended one of its own engine as contended. The lane probe
+compares the latency monitor with that rule on every verdict, and the bench
+also runs with five slots (record `latency_rule`). The RTL did not change
+for it.
 
 ## RTL freeze
 
@@ -146,7 +187,7 @@ floorplan holds its core at the frozen width:
 | level | die | core | utilization |
 |---|---|---|---|
 | `rve_engine` | 232.146 x 93.96 um (21,812 um²) | 229.986 x 91.8 um (21,113 um²) | 48.1% floorplanned, 51% as routed, cells and macros |
-| `rve_top` | 484.272 x 322.92 um (156,381 um²) | rows of the spine 482.112 x 120.96 um (58,316 um²) | cells and macros 67% of the die as routed |
+| `rve_top` | 484.272 x 322.92 um (156,381 um²) | rows of the spine 482.112 x 120.96 um (58,316 um²), with the port strip's rows since release 1.1 | cells and macros 67% of the die as routed |
 
 ## Building and testing
 
@@ -164,15 +205,20 @@ sign-off, engine first, then the top, then the project's own checks.
 The release, which the table above reports, was made from a clean clone of
 its commit as
 
-    git clone REPOSITORY rve && cd rve && git checkout bf8520c
+    git clone REPOSITORY rve && cd rve && git checkout 753e0bb
     ln -s /path/to/an/empty/cache/folder build
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
     make handoff
 
 Under `--release` the sign-off fails on any open item and compares its main
 figures with `runs/signoff.csv`. That file is written by the same command
-with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (at
-ade7f7e).
+with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (S11 and
+S12, in the working folder at cdbd5a5; release 1.0's at ade7f7e). Release
+1.0 is rebuilt the same way with `git checkout bf8520c`. `make signoff`
+runs `make checks` last and stops at the first check that fails; at
+release 1.1 that is the clock balance, so the latency and five-slot checks
+after it were run by hand in the same clone (`make check-latency
+check-slots CHECK_STAGE=final`).
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts,
@@ -186,7 +232,7 @@ names (`tools/README.rst` lists their versions and which step each runs).
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and GDS stages |
-| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, IR per rail, SLVT share, clock balance, latency at the lane registers |
-| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, IR per rail, SLVT share, clock balance, latency at the lane registers, partition views against flat timing |
+| `signoff/` | sign-off configurations, the specification's limits and, while there are any, the pending items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, a record of each run that decided something, and excerpts of the sign-off reports |
