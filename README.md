@@ -69,8 +69,11 @@ parasitics, V3 on sign-off's), which the release rebuilt identically.
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S13, S14 | 753e0bb |
 | line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S13, S14 | 753e0bb |
 | DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S13, S14 | 753e0bb |
-| partition views against flat timing | within 5 ps at every boundary pin | missed: within 5 ps on the extraction that wrote them except hold through `vrd_ready` (-8.1 ps, four engine pins) and `vd_ready` (-7.3 ps), SS; up to 11 ps (engine) and 18 ps (top) off on sign-off's extraction | V2, V3 | bcad107 layouts |
+| partition views against flat timing | within 5 ps at every boundary pin | missed: within 5 ps on the extraction that wrote them except hold through `vrd_ready` (-8.1 ps, four engine pins) and `vd_ready` (-7.3 ps), SS; up to 11 ps (engine) and 18 ps (top) off on sign-off's extraction | V2, V3 | bcad107 (V2), cdbd5a5 (V3) |
 | clock balance, top sinks against each engine's registers | within 56 ps | missed at SS: 8 registers 3.4 ps late against `u_engine2`; FF within | C5 | 753e0bb |
+
+Closed: every row above but the last two. Open: the partition views and the
+clock balance, both missed and listed in `signoff/pending` and below.
 
 ## Open items
 
