@@ -27,6 +27,11 @@ PATH_START = re.compile(r"^Startpoint: (\S+)")
 PATH_END = re.compile(r"^Endpoint: (\S+)")
 PATH_SLACK = re.compile(r"^\s+(-?\d+\.\d)\s+slack \((MET|VIOLATED)\)$")
 ENDS_LINE = re.compile(r"^(\S+(?: \S+)?)\s+(-?\d+\.\d)$")
+EDGE_LIMITS = re.compile(r"^threshold SS (\d+\.\d+) FF (\d+\.\d+)$")
+EDGE_CHECKED = re.compile(r"^checked (\d+)$")
+EDGE_CLASS = re.compile(r"^class (\w+) (\d+)(?: worst (\S+) (SS|FF) (\d+\.\d+) (\d+\.\d+))?$")
+EDGE_PIN = re.compile(r"^  (\S+) (SS|FF) (\d+\.\d+) (\d+\.\d+)$")
+EDGE_CLASSES = ["clock", "reset", "scan_enable", "macro_input", "data"]
 
 
 class Unread(Exception):
@@ -94,6 +99,36 @@ def count_failing(path):
     return failing
 
 
+def read_slow_edges(path):
+    """Thresholds, and count, worst pin and listed pins of each class."""
+    limits = None
+    checked = None
+    classes = {}
+    current = None
+    for number, line in enumerate(read_file(path), 1):
+        line = line.rstrip()
+        if match := EDGE_LIMITS.match(line):
+            limits = {"SS": float(match.group(1)), "FF": float(match.group(2))}
+        elif match := EDGE_CHECKED.match(line):
+            checked = int(match.group(1))
+        elif match := EDGE_CLASS.match(line):
+            current, count = match.group(1), int(match.group(2))
+            if current not in EDGE_CLASSES or current in classes or (count > 0) != bool(match.group(3)):
+                raise Unread(f"{path}:{number}: cannot read '{line}'")
+            worst = (match.group(3), match.group(4), float(match.group(5))) if count else None
+            classes[current] = {"count": count, "worst": worst, "pins": []}
+        elif (match := EDGE_PIN.match(line)) and current not in (None, "data"):
+            classes[current]["pins"].append(match.group(1))
+        else:
+            raise Unread(f"{path}:{number}: cannot read '{line}'")
+    if limits is None or not checked or set(classes) != set(EDGE_CLASSES):
+        raise Unread(f"{path}: thresholds, pin count or a class missing")
+    for name, entry in classes.items():
+        if name != "data" and len(entry["pins"]) != entry["count"]:
+            raise Unread(f"{path}: class {name} lists {len(entry['pins'])} of {entry['count']} pins")
+    return limits, classes
+
+
 def read_warnings(path):
     """The noise warnings between the stage's two marks of the log."""
     found = {code: None for code in WARNING}
@@ -124,6 +159,7 @@ def summarize(directory, level, modes):
         failing_setup = count_failing(directory / f"{mode}.setup_ends.rpt")
         failing_hold = count_failing(directory / f"{mode}.hold_ends.rpt")
         warnings = read_warnings(directory / f"{mode}.log")
+        limits, slow = read_slow_edges(directory / f"{mode}.slow_edges.rpt")
 
         lines.append(f"{level} {mode}")
         lines.append(f"  {'check':<14}{'terms off':>10}{'terms on':>10}")
@@ -147,6 +183,23 @@ def summarize(directory, level, modes):
                      + (f"{slew[0]}, worst {slew[1]} at {slew[2]} ps (aim {slew[3]})" if slew else "0"))
         lines.append("  RSZ-9976 pins among blocks with slow edges: "
                      + (f"{edges[1]} over {edges[0]} ps, worst {edges[2]} at {edges[3]} ps" if edges else "0"))
+        listed = sum(entry["count"] for entry in slow.values())
+        lines.append(f"  slow edges over {limits['SS']:.1f} ps (SS) or {limits['FF']:.1f} ps (FF): "
+                     f"{listed} pins listed, {edges[1] if edges else 0} in RSZ-9976")
+        for name in EDGE_CLASSES:
+            entry = slow[name]
+            worst = entry["worst"]
+            lines.append(f"    {name:<12}{entry['count']:>6}"
+                         + (f"  worst {worst[0]} {worst[2]:.1f} ps at {worst[1]}" if worst else ""))
+            if name != "data" and entry["count"]:
+                missed.append((f"slow_edges_{name}", f"{mode} {entry['count']} {name} pin(s) with slow edges, "
+                               f"worst {worst[0]} {worst[2]:.1f} ps at {worst[1]}"))
+        # The listing stands for the warning, which prints the threshold of
+        # its worst pin's corner, so another threshold means that the router
+        # has changed its rule.
+        if edges and float(edges[0]) not in limits.values():
+            raise Unread(f"{directory / f'{mode}.slow_edges.rpt'}: thresholds {limits['SS']} ps at SS and "
+                         f"{limits['FF']} ps at FF, RSZ-9976 has {edges[0]} ps")
         if reset:
             missed.append(("RSZ-9971", f"{mode} RSZ-9971 {reset[0]} net(s), worst {reset[2]} of the supply"))
         if slew:

@@ -45,9 +45,12 @@ proc repair_design_with_case_ports {args} {
 
 # Repair on extracted routed wires, rerouting what it changes. Limit repair
 # is off: it buffers thousands of nets for the router's own crosstalk
-# estimate over the engines, which no sign-off limit asks for.
+# estimate over the engines, which no sign-off limit asks for. -all_gains
+# routes a round for any gain: without it, a top that came out of routing
+# 182 ps short with the crosstalk terms got no setup round at all, since the
+# repair judged the miss too far for new wires to pay.
 proc repair_on_routed_wires {hold_margin setup_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -skip_design \
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -skip_design -all_gains \
     -extract_args [list -ext_model_file $rules -exact]
 }
 
@@ -62,4 +65,12 @@ proc time_with_crosstalk_terms {} {
 proc time_without_crosstalk_terms {} {
   set_signoff_aim -off
   set_signoff_parts -reset
+}
+
+# Timing with each input of a gate switching on its own, as sign-off times
+# them. By default the router times tied inputs as switching together, which
+# made the partition views' hold checks 5 to 7 ps tighter than flat timing
+# (record view_boundary).
+proc time_inputs_separately {} {
+  set_joint_inputs 0
 }
