@@ -19,7 +19,7 @@ ENGINE_RTL := $(call design_files,$(ENGINE_DESIGN))
 TOP_RTL := $(call design_files,$(TOP_DESIGN))
 ENGINE_SDC = constraints/rve_engine.func.sdc constraints/margins.sdc
 TOP_SDC = constraints/rve_top.func.sdc constraints/margins.sdc
-LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl flow/scan.tcl
+LAYOUT_SCRIPTS = flow/common.tcl flow/settings.tcl flow/scan.tcl $(LAYOUT_TOOL_FILES)
 ENGINE_VIEWS = $(ENGINE)/rve_engine.lef $(ENGINE)/rve_engine_SS.lib $(ENGINE)/rve_engine_TT.lib $(ENGINE)/rve_engine_FF.lib
 
 STAMP = python3 flow/stamp.py
@@ -56,7 +56,7 @@ $(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v FORCE
 $(ENGINE)/place.stamp: $(ENGINE)/floorplan.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/floorplan.odb flow/place.tcl flow/stage_checks.tcl $(LAYOUT_SCRIPTS) $(ENGINE_SDC) -- $(ENGINE_DENSITY)
 $(ENGINE)/views.stamp: $(ENGINE)/final.def FORCE
-	@$(STAMP) $@ $(ENGINE)/final.def flow/views.tcl flow/common.tcl $(ENGINE_SDC)
+	@$(STAMP) $@ $(ENGINE)/final.def $(ENGINE)/final.spef flow/views.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(ENGINE_SDC)
 $(TOP)/synth.stamp: $(ENGINE)/rve_engine_SS.lib FORCE
 	@test -f $(TOP_DESIGN) || { echo "$(TOP_DESIGN) is missing"; exit 1; }
 	@$(STAMP) $@ tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(ENGINE)/rve_engine_SS.lib -- $(TOP_VT)

@@ -31,7 +31,7 @@ endif
 checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
   check-slots
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad check-views-bad
+  check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad crosstalk-bad-edges check-views-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:
@@ -345,7 +345,8 @@ $(VIEWS)/top_view_%.tsv: checks/view_timing.tcl FORCE
 	rm -f $@
 	TOP_VIEW=$(TOP)/rve_top_$*.lib TOP_TABLE=$@ $(call view_session,top_view,$*,$(@:.tsv=.log))
 
-check-views: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
+# The top's own views are written from its routed database first.
+check-views: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) $(foreach corner,$(VIEW_CORNERS),$(TOP)/rve_top_$(corner).lib)
 	-$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(VIEW_TABLES)
 	status=0; for corner in $(VIEW_CORNERS); do \
 	  python3 checks/view_compare.py --name "rve_engine $$corner" --tolerance $(VIEW_TOLERANCE_PS) \

@@ -8,7 +8,11 @@ CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t
   $(PLATFORM)/lef/fakeregfile_64x64.lef
 CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 SIGNOFF_JOBS ?= 4
-BACKEND_SCRIPTS = flow/common.tcl flow/settings.tcl
+
+# Parasitics are extracted by OpenROAD, in one thread, as sign-off extracts
+# them (record extraction).
+EXTRACT = openroad -no_splash -no_init -threads 1 -exit
+BACKEND_SCRIPTS = flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES)
 BACKEND_CORNERS = CORNERS="SS FF"
 
 .PHONY: cts route final gds pictures handoff signoff signoff-engine signoff-top slack-engine slack-top \
@@ -41,11 +45,11 @@ $(ENGINE)/cts.stamp: $(ENGINE)/place.odb FORCE
 $(ENGINE)/route.stamp: $(ENGINE)/cts.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
 $(ENGINE)/eco_func.stamp: $(ENGINE)/route.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/route.odb flow/eco.tcl flow/common.tcl $(ENGINE_SDC)
+	@$(STAMP) $@ $(ENGINE)/route.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(ENGINE_SDC)
 $(ENGINE)/eco_shift.stamp: $(ENGINE)/eco_func.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/eco_func.odb flow/eco.tcl flow/common.tcl constraints/rve_engine.shift.sdc
+	@$(STAMP) $@ $(ENGINE)/eco_func.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) constraints/rve_engine.shift.sdc
 $(ENGINE)/final.stamp: $(ENGINE)/eco_shift.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/eco_shift.odb flow/final.tcl flow/common.tcl $(ENGINE_SDC)
+	@$(STAMP) $@ $(ENGINE)/eco_shift.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(ENGINE_SDC)
 
 $(ENGINE)/cts.odb: $(ENGINE)/cts.stamp $(ENGINE)/place.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; exit 1)
@@ -59,6 +63,9 @@ $(ENGINE)/eco_shift.odb: $(ENGINE)/eco_shift.stamp $(ENGINE)/eco_func.odb
 	$(call eco_round,ENGINE,shift,eco_func)
 $(ENGINE)/final.def: $(ENGINE)/final.stamp $(ENGINE)/eco_shift.odb
 	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(ENGINE)/final.log 2>&1 || (tail -20 $(ENGINE)/final.log; exit 1)
+	$(ENGINE_ENV) $(EXTRACT) flow/extract.tcl > $(ENGINE)/extract.log 2>&1 || (tail -20 $(ENGINE)/extract.log; exit 1)
+	$(ENGINE_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final_report.tcl > $(ENGINE)/final_report.log 2>&1 \
+	  || (tail -20 $(ENGINE)/final_report.log; exit 1)
 	@cat $(ENGINE)/final.slack.rpt
 $(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py --def $(ENGINE)/final.def --top rve_engine --tech $(PLATFORM)/KLayout/asap7.lyt \
@@ -71,11 +78,11 @@ $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_func.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_shift.stamp: $(TOP)/eco_func.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco_func.odb flow/eco.tcl flow/common.tcl constraints/rve_top.shift.sdc $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/eco_func.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) constraints/rve_top.shift.sdc $(ENGINE_VIEWS)
 $(TOP)/final.stamp: $(TOP)/eco_shift.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco_shift.odb flow/final.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/eco_shift.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
@@ -89,6 +96,9 @@ $(TOP)/eco_shift.odb: $(TOP)/eco_shift.stamp $(TOP)/eco_func.odb
 	$(call eco_round,TOP,shift,eco_func)
 $(TOP)/final.def: $(TOP)/final.stamp $(TOP)/eco_shift.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final.tcl > $(TOP)/final.log 2>&1 || (tail -20 $(TOP)/final.log; exit 1)
+	$(TOP_ENV) $(EXTRACT) flow/extract.tcl > $(TOP)/extract.log 2>&1 || (tail -20 $(TOP)/extract.log; exit 1)
+	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=final $(LAYOUT) flow/final_report.tcl > $(TOP)/final_report.log 2>&1 \
+	  || (tail -20 $(TOP)/final_report.log; exit 1)
 	@cat $(TOP)/final.slack.rpt
 $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py
 	$(PYTHON) flow/gds.py --def $(TOP)/final.def --top rve_top --tech $(PLATFORM)/KLayout/asap7.lyt \
@@ -99,7 +109,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py
 # The router's crosstalk estimate of each routed level in both modes, setup
 # at SS and hold at FF. No sign-off check covers crosstalk, so this stage
 # holds its targets, and it fails on a report that it cannot read.
-.PHONY: crosstalk crosstalk-engine crosstalk-top crosstalk-bad
+.PHONY: crosstalk crosstalk-engine crosstalk-top crosstalk-bad crosstalk-bad-edges
 crosstalk: crosstalk-engine crosstalk-top
 crosstalk-engine: $(ENGINE)/crosstalk/summary.txt
 crosstalk-top: $(TOP)/crosstalk/summary.txt
@@ -133,6 +143,15 @@ crosstalk-bad: $(ENGINE)/crosstalk/summary.txt
 	! cmp -s $(ENGINE)/crosstalk/func.crosstalk.slack.rpt build/crosstalk_bad/func.crosstalk.slack.rpt
 	! $(CROSSTALK_SUMMARY) build/crosstalk_bad --level rve_engine > build/crosstalk_bad/summary.txt 2>&1
 	grep 'cannot read' build/crosstalk_bad/summary.txt
+
+# The same for the listing of slow edges by class
+crosstalk-bad-edges: $(ENGINE)/crosstalk/summary.txt
+	rm -rf build/crosstalk_bad_edges
+	cp -r $(ENGINE)/crosstalk build/crosstalk_bad_edges
+	sed -i -f tests/cases/slow_edges_spoiled.sed build/crosstalk_bad_edges/func.slow_edges.rpt
+	! cmp -s $(ENGINE)/crosstalk/func.slow_edges.rpt build/crosstalk_bad_edges/func.slow_edges.rpt
+	! $(CROSSTALK_SUMMARY) build/crosstalk_bad_edges --level rve_engine > build/crosstalk_bad_edges/summary.txt 2>&1
+	grep 'cannot read' build/crosstalk_bad_edges/summary.txt
 
 # Sign-off, one whole run at a time: the engine, then the top, then the
 # project's own checks on both routed levels. SIGNOFF_FLAGS can add --record.
@@ -189,7 +208,7 @@ handoff:
 
 # The top's own views are written like the engine's, one corner a session.
 $(TOP)/views.stamp: $(TOP)/final.def FORCE
-	@$(STAMP) $@ $(TOP)/final.def flow/views.tcl flow/common.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/final.def $(TOP)/final.spef flow/views.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP_VIEWS) &: $(TOP)/views.stamp $(TOP)/final.def $(ENGINE_VIEWS)
 	for corner in SS TT FF; do \
 	  $(TOP_ENV) CORNER=$$corner STAGE=views $(LAYOUT) flow/views.tcl \

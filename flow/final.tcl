@@ -26,21 +26,9 @@ check_antennas
 detailed_route -check_only -output_drc $build/final.drc.rpt
 check_routed_wiring
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# Hand-off database
+# Parasitics are extracted from the DEF in a session of their own
+# (flow/extract.tcl).
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-
-report_worst_slack -max -digits 1 > $build/final.slack.rpt
-report_tns -digits 1 >> $build/final.slack.rpt
-report_worst_slack -min -digits 1 >> $build/final.slack.rpt
-report_tns -min -digits 1 >> $build/final.slack.rpt
-report_clock_skew -digits 1 >> $build/final.slack.rpt
-report_design_area >> $build/final.slack.rpt
-report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $build/final.paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full -digits 1 >> $build/final.paths.rpt

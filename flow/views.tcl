@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_level_sdc
 read_spef $build/final.spef
 
+# Each input of a gate is timed on its own, as in sign-off and flat timing.
+time_inputs_separately
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }
