@@ -28,6 +28,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Small clock nets
+# The tree builder can leave a clock of ten registers or fewer with no tree,
+# which fails the clock checks, so each such net gets a buffer of its own.
+# The buffers go in ahead of the tree: the builder then counts them with the
+# clock gate in front of them and balances the gated branch. Put in after
+# the tree, they made those registers the latest of the top (record
+# clock_balance).
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUFx* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} { incr sinks }
+  }
+  if {$sinks > 0 && $sinks <= 10} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -buffer_name clock_small_[$net getId] -net_name clock_small_[$net getId]
+    puts "clock: buffered [$net getName] with $sinks sinks"
+  }
+}
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 25
@@ -122,36 +143,46 @@ foreach pin $memory_clock_pins {
     [format %.1f [pin_arrival $term]] ps, registers at [format %.1f $register_mean] ps"
 }
 
-# Small clock nets
-# The tree builder can leave a clock of ten registers or fewer with no tree,
-# which fails the clock checks; each such net gets a buffer of its own.
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUFx* [[[$driver getInst] getMaster] getName]]} continue
-  set sinks 0
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} { incr sinks }
-  }
-  if {$sinks > 0 && $sinks <= 10} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
-      -buffer_name clock_small_[$net getId] -net_name clock_small_[$net getId]
-    puts "clock: buffered [$net getName] with $sinks sinks"
-  }
+# Clock ports
+# The tree's root buffer stands among its sinks, 120 um from the top's clock
+# pins at the south edge and 69 um from the engine's. A buffer at each pin
+# drives that wire, so that the pin sees only its own few microns, which a
+# partition view's clock pin holds. Cut at the pin, the engine's wire put its
+# views' clock 6 to 7 ps late against flat timing (record view_boundary). The
+# buffer delays every sink of its clock alike.
+foreach clock {clk hclk} {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL"} continue
+  set box [$port getBBox]
+  insert_buffer -net $clock -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
+    -buffer_name clkport_$clock -net_name clkport_$clock
+  set buffer [[lindex [[$block findNet $clock] getITerms] 0] getInst]
+  puts "clock: [$buffer getName] at the $clock pin drives [[[$buffer findITerm Y] getNet] getName]"
 }
 
-# Clock ports of the top
-# The tree's root buffer stands among its sinks at the spine, 120 um from the
-# clock pins at the south edge. A buffer at each pin, in the port strip,
-# drives that wire, so that the pin sees only its own few microns, which a
-# partition view's clock pin holds. It delays every sink of its clock alike.
-if {$level eq "rve_top"} {
-  foreach clock {clk hclk} {
-    set box [[$block findBTerm $clock] getBBox]
-    insert_buffer -net $clock -buffer_cell BUFx12_ASAP7_75t_L \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
-      -buffer_name clkport_$clock -net_name clkport_$clock
-    set buffer [[lindex [[$block findNet $clock] getITerms] 0] getInst]
-    puts "clock: [$buffer getName] at the $clock pin drives [[[$buffer findITerm Y] getNet] getName]"
+# Gated branches
+# Registers behind each clock gate, against the register mean above.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set arrivals {}
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[[$term getMTerm] getName] eq "CLK"} {
+        lappend arrivals [pin_arrival $term]
+      } elseif {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+        lappend queue [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $arrivals]} {
+    puts "clock: gate [$inst getName] [llength $arrivals] registers at\
+      [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
   }
 }
 

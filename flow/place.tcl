@@ -225,6 +225,18 @@ if {$level eq "rve_engine"} {
   scan_stitch [list \
     clk [list scan_in\[16\] scan_out\[16\] scan_in\[17\] scan_out\[17\] scan_in\[18\] scan_out\[18\]] \
     hclk [list scan_in\[19\] scan_out\[19\]]]
+
+  # The top's own scan inputs reach their chains only now, after the other
+  # ports got their buffers, so each gets its buffer here, at its pin. Left
+  # without one, a pin drove 800 ohm of wire into the spine, whose slew the
+  # top's view read 6.5 ps short of flat timing (record view_boundary).
+  foreach index {16 17 18 19} {
+    set term [$block findBTerm scan_in\[$index\]]
+    set inst [sta::sta_to_db_inst [insert_buffer -net [[$term getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name scan_in_port -net_name scan_in_port]]
+    take_spot $inst {*}[beside_pin $term [$inst getMaster]]
+    $inst setDoNotTouch 1
+  }
 }
 
 # The engine's port buffers are placed with the logic, after global placement.

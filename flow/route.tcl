@@ -71,8 +71,30 @@ foreach name {rst_n hresetn} {
 }
 puts "route: double spacing on [llength $quiet_nets] nets and the clock nets"
 
+# Gcell edges short of tracks after a global route, read from the gcell
+# grid. The router's overflow lines are counted before each of its rounds,
+# so the last of them is not what is left, and with overflow at the end it
+# only warns and hands the rest to the detailed router.
+proc stop_on_overflow {route} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set short 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $rows} {incr y} {
+        if {[$grid getUsage $layer $x $y] > [$grid getCapacity $layer $x $y]} { incr short }
+      }
+    }
+  }
+  puts "route: $short gcell edges short of tracks after the $route global route"
+  if {$short} { error "route: the $route global route ends with overflow" }
+}
+
 # Global route
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
+stop_on_overflow first
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
@@ -86,9 +108,8 @@ check_placement -verbose
 
 # The nets are routed afresh after repair: at the top, an incremental update
 # left overflow that it could not clear, and the detailed router then diverged.
-# A few gcell edges short at the engines' pin edges are left to the detailed
-# router, which clears that much.
-global_route -allow_congestion
+global_route -verbose
+stop_on_overflow second
 estimate_parasitics -global_routing
 report_stage grt
 

@@ -73,9 +73,13 @@ proc scan_stitch {plan} {
     for {set chain 0} {$chain < $count} {incr chain} {
       set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
       # A chain must not end on a synchronizer's first stage, which would
-      # make its scan output a crossing.
-      while {[string match *stage1* [[lindex $members end] getName]]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+      # make its scan output a crossing, so the last flop that is none goes
+      # to the end. Swapping the last two looped for ever where both were
+      # first stages.
+      set names [lmap inst $members { $inst getName }]
+      set last [lindex [lsearch -all -not -glob $names *stage1*] end]
+      if {$last ne "" && $last < [llength $members] - 1} {
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
       }
       stitch_chain $block [lindex $pins [expr {2 * $chain}]] [lindex $pins [expr {2 * $chain + 1}]] $members
       puts "scan: chain $clock [lindex $pins [expr {2 * $chain}]] has [llength $members] flops"
