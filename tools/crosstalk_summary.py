@@ -201,14 +201,16 @@ def summarize(directory, level, modes):
             raise Unread(f"{directory / f'{mode}.slow_edges.rpt'}: thresholds {limits['SS']} ps at SS and "
                          f"{limits['FF']} ps at FF, RSZ-9976 has {edges[0]} ps")
         if reset:
-            missed.append(("RSZ-9971", f"{mode} RSZ-9971 {reset[0]} net(s), worst {reset[2]} of the supply"))
+            missed.append(("reset_noise", f"{mode} RSZ-9971 {reset[0]} net(s), worst {reset[2]} of the supply"))
         if slew:
-            missed.append(("RSZ-9973", f"{mode} RSZ-9973 {slew[0]} input(s), worst {slew[2]} ps"))
+            missed.append(("block_input_slew", f"{mode} RSZ-9973 {slew[0]} input(s), worst {slew[2]} ps"))
     return lines, missed
 
 
 def read_pending(path, level):
-    """Rows crosstalk:LEVEL:ITEM of the pending list, by item."""
+    """Rows crosstalk:LEVEL:ITEM of the pending list, by item. The items are
+    named in plain words (setup_SS, slow_edges_macro_input, reset_noise,
+    block_input_slew), so that the list quotes no message code."""
     rows = {}
     if path is None or not path.is_file():
         return rows
