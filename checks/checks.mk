@@ -29,7 +29,7 @@ endif
   check-slots check-slots-bad
 
 checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
-  check-slots
+  check-slots check-views
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
   check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad crosstalk-bad-edges check-views-bad
 
@@ -299,9 +299,7 @@ check-clock-balance-bad:
 # session. Flat timing here reads one SPEF in which every net that crosses an
 # engine's edge is a single network. An engine pin is judged at the top's
 # gates next to it, and a port of the top at the SDC's driving cell and load.
-# Every arrival, slew and slack must lie within 5 ps of flat timing. The top's
-# own views miss that (see the README's open items), so the check is not yet
-# part of the checks list.
+# Every arrival, slew and slack must lie within 5 ps of flat timing.
 .PHONY: check-views check-views-bad
 
 VIEW_CORNERS = SS FF
