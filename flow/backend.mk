@@ -15,7 +15,7 @@ EXTRACT = openroad -no_splash -no_init -threads 1 -exit
 BACKEND_SCRIPTS = flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES)
 BACKEND_CORNERS = CORNERS="SS FF"
 
-.PHONY: cts route final gds pictures handoff signoff signoff-engine signoff-top slack-engine slack-top \
+.PHONY: cts route final gds pictures wire-over-engines handoff signoff signoff-engine signoff-top slack-engine slack-top \
   cts-engine route-engine final-engine gds-engine cts-top route-top final-top gds-top
 
 cts: cts-engine cts-top
@@ -43,7 +43,7 @@ endef
 $(ENGINE)/cts.stamp: $(ENGINE)/place.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
 $(ENGINE)/route.stamp: $(ENGINE)/cts.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
+	@$(STAMP) $@ $(ENGINE)/cts.odb flow/route.tcl flow/edges.tcl $(BACKEND_SCRIPTS) $(ENGINE_SDC)
 $(ENGINE)/eco_func.stamp: $(ENGINE)/route.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/route.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(ENGINE_SDC)
 $(ENGINE)/eco_shift.stamp: $(ENGINE)/eco_func.odb FORCE
@@ -76,7 +76,7 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	@$(STAMP) $@ $(TOP)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl flow/edges.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_func.stamp: $(TOP)/route.odb FORCE
 	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_shift.stamp: $(TOP)/eco_func.odb FORCE
@@ -175,6 +175,12 @@ slack-top: $(TOP)/final.def
 	signoff run -j $(SIGNOFF_JOBS) signoff/rve_top.toml --only slack,electrical --out build/signoff/rve_top.slack
 
 # Layout pictures for the documents, drawn by OpenROAD from the final DEF
+# The top's signal wire over each engine, by layer and net (record
+# top_over_engines)
+wire-over-engines: $(TOP)/final.def $(ENGINE)/rve_engine.lef
+	$(PYTHON) flow/wire_over_blocks.py $(TOP)/final.def $(ENGINE)/rve_engine.lef rve_engine > $(TOP)/wire_over_engines.txt
+	cat $(TOP)/wire_over_engines.txt
+
 pictures: doc/images/rve_engine.png doc/images/rve_top.png
 
 doc/images/rve_engine.png: $(ENGINE)/final.def flow/picture.tcl

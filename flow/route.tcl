@@ -74,8 +74,11 @@ puts "route: double spacing on [llength $quiet_nets] nets and the clock nets"
 # Gcell edges short of tracks after a global route, read from the gcell
 # grid. The router's overflow lines are counted before each of its rounds,
 # so the last of them is not what is left, and with overflow at the end it
-# only warns and hands the rest to the detailed router.
-proc stop_on_overflow {route} {
+# only warns and hands the rest to the detailed router. The first global
+# route only feeds the repair's estimates and is routed afresh after it, so
+# its count is printed; the second, which the detailed router starts from,
+# stops the stage on any short edge.
+proc count_overflow {route} {
   set grid [[ord::get_db_block] getGCellGrid]
   set columns [llength [$grid getGridX]]
   set rows [llength [$grid getGridY]]
@@ -89,12 +92,12 @@ proc stop_on_overflow {route} {
     }
   }
   puts "route: $short gcell edges short of tracks after the $route global route"
-  if {$short} { error "route: the $route global route ends with overflow" }
+  return $short
 }
 
 # Global route
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
-stop_on_overflow first
+count_overflow first
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
@@ -103,13 +106,25 @@ report_stage grt_before_repair
 # nets that run over the engines and broke no limit.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+
+# Slow edges at the SRAM inputs and on the scan-enable, test-mode and reset
+# trees, judged on the global routes (flow/edges.tcl). At the top the same
+# step put in 983 cells on 913 nets, and the second global route then left a
+# gcell edge short of tracks in the spine, so the top is left without it
+# (record slow_edges).
+if {$level eq "rve_engine"} {
+  source flow/edges.tcl
+  sharpen_slow_edges grt
+}
 detailed_placement
 check_placement -verbose
 
 # The nets are routed afresh after repair: at the top, an incremental update
 # left overflow that it could not clear, and the detailed router then diverged.
 global_route -verbose
-stop_on_overflow second
+if {[count_overflow second]} {
+  error "route: the second global route ends with overflow"
+}
 estimate_parasitics -global_routing
 report_stage grt
 
