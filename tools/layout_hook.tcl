@@ -74,3 +74,9 @@ proc time_without_crosstalk_terms {} {
 proc time_inputs_separately {} {
   set_joint_inputs 0
 }
+
+# Timing on the routed wires, extracted with the kit's rules and handed to
+# the timer, for steps that judge slews or slack before the routed repair
+proc time_on_extracted_wires {rules} {
+  extract_parasitics -ext_model_file $rules -exact -for_timing
+}
