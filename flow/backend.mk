@@ -78,7 +78,7 @@ $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl flow/edges.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_func.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/edges.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_shift.stamp: $(TOP)/eco_func.odb FORCE
 	@$(STAMP) $@ $(TOP)/eco_func.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) constraints/rve_top.shift.sdc $(ENGINE_VIEWS)
 $(TOP)/final.stamp: $(TOP)/eco_shift.odb FORCE

@@ -22,6 +22,15 @@ set_level_layers_and_cells
 # stages. Slew was mended before routing.
 # Repair sees the router's crosstalk estimate, so that paths slowed or sped
 # up by switching neighbours are mended with the rest.
+# At the top the slow edges are mended here, on the routed wires: on the
+# global routes the same step tipped the bank channels into overflow or
+# moved the top's setup by over 100 ps (record slow_edges).
+if {$level eq "rve_top" && $mode eq "func"} {
+  source flow/edges.tcl
+  time_on_extracted_wires $platform/rcx_patterns.rules
+  sharpen_routed_slow_edges eco
+}
+
 time_with_crosstalk_terms
 repair_on_routed_wires 10 5 $platform/rcx_patterns.rules
 time_without_crosstalk_terms

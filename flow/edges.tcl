@@ -223,6 +223,41 @@ proc sharpen_slow_edges {stage} {
   # Kept from later repairs only now, since a cell mended here can be a load
   # of a net mended after it.
   foreach inst $kept { $inst setDoNotTouch 1 }
+  set ::edge_cells $kept
   puts "edges: $mended nets mended with [llength $kept] cells, of [dict size $slow] with slow guarded pins, $checked pins checked"
   return $mended
+}
+
+# The same on a routed database: only the new and resized cells move, and
+# the nets on their pins are routed again.
+proc sharpen_routed_slow_edges {stage} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  sharpen_slow_edges $stage
+  set moved [dict create]
+  foreach inst $::edge_cells { dict set moved [$inst getName] 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set nets [dict create]
+  foreach inst $::edge_cells {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 0
+  puts "edges: [llength $::edge_cells] cells placed, [dict size $nets] nets routed again"
 }

@@ -110,8 +110,8 @@ repair_timing -hold -hold_margin 10
 # Slow edges at the SRAM inputs and on the scan-enable, test-mode and reset
 # trees, judged on the global routes (flow/edges.tcl). At the top the same
 # step put in 983 cells on 913 nets, and the second global route then left a
-# gcell edge short of tracks in the spine, so the top is left without it
-# (record slow_edges).
+# gcell edge short of tracks in the spine, so the top takes it on its routed
+# wires in the ECO stage instead (record slow_edges).
 if {$level eq "rve_engine"} {
   source flow/edges.tcl
   sharpen_slow_edges grt
