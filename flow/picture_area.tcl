@@ -1,0 +1,17 @@
+# Layout picture of one area of the top, from its final DEF: AREA is
+# "x1 y1 x2 y2" in microns
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $::env(ENGINE_LEF)
+read_def $::env(BUILD_DIR)/final.def
+
+# The supply mesh hides the cells and signal wires.
+save_image -area $::env(AREA) -width 900 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE)
