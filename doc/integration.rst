@@ -136,7 +136,12 @@ block's lower edge and of the first column 25 um from its west edge, 30 of
 each net. Each bump's 16 um pad must join every strap of its own net under
 it (``signoff/rve_top.bumps.toml`` lists the points for the drop analysis). The block owns M8 and M9 for power only, and no chip
 signal may route over it on those layers. Signals route on M1 to M7 inside
-the block.
+the block. Nothing routes over an engine below M8: each engine's abstract
+blocks M1 to M7 over its whole outline, and on the routed top (run X15,
+``make wire-over-engines``) the only top wire over an engine is the 10 um
+of M5 pin ends along its edge, with none on M6 or M7; the top's M8 and M9
+straps run over the engines. A chip wire may not cross the block at all,
+since its abstract is one obstruction on every layer.
 
 Static IR drop inside the block is budgeted at 2.4% of the supply per rail at
 the peak workload (3% at 1.25 times peak), 1.8% in the top's grid and 0.6% in
@@ -219,8 +224,17 @@ database.
        lie within 5 ps of the netlist at every pin but hold through
        ``vrd_ready`` (up to 8.1 ps pessimistic at SS), and the block's own
        models at every port but hold through ``vd_ready`` (7.3 ps
-       pessimistic at SS); ``scan_en``'s setup into ``clk`` registers reads
-       up to 22 ps optimistic. Against sign-off's extraction (run V3) the
+       pessimistic at SS). ``scan_en``'s setup into ``clk`` registers was
+       read as up to 22 ps optimistic; that figure set the view's rising
+       edge against the flat path's falling one, and taken edge by edge the
+       view holds it within 3.1 ps (run V4, on the layouts of cc70522).
+       Into the ``hclk`` registers of the AHB slave the view reads
+       ``scan_en`` 169 to 171 ps optimistic: that path is bounded by the
+       clk-to-hclk ``set_max_delay -ignore_clock_latency``, while the
+       model's ``hclk`` setup arc already has the block's ``hclk``
+       insertion taken off, so no timing model can hold the bound. The
+       hand-off SDC keeps it: time ``scan_en`` into the block with that SDC
+       or flat. Against sign-off's extraction (run V3) the
        models differ by up to 11 ps (engine, SS) and 18 ps (block, FF),
        since the two extractions differ by that much: add that margin, or
        time flat. For flat timing, join the two levels' SPEF into one file:

@@ -18,11 +18,10 @@ S14). The project's own checks then ran on those layouts (run C5) and
 passed but for the clock balance, which missed its window by 3.4 ps at SS on
 eight registers, so the `make signoff` command as a whole ended in that
 failure. `make handoff` then collected the views for chip integration from
-those runs (H3). No sign-off check is failing. At the release no item was
-pending; the misses that its run and checks found (the clock balance, the
-partition views and the crosstalk pins that the router does not name) now
-stand in `signoff/pending` with their figures, and the open items below
-list them with the rest of what is not closed.
+those runs (H3). At the release no item was pending. The work toward
+release 1.2 since then (section Toward release 1.2) changed the flow, the
+clock tree and the views; its layouts are not released, and its open items
+stand in `signoff/pending` and in the open items below.
 
 ## Releases
 
@@ -77,22 +76,69 @@ clock balance, both missed and listed in `signoff/pending` and below.
 
 ## Open items
 
-Each item below was seen in a run or found by reading. None is a failed
-sign-off check; the clock balance is a failed check of the project's own.
+Each item below was seen in a run or found by reading. The first is a
+failed sign-off check on the unreleased layouts at the head of the
+repository; release 1.1's own runs have none.
 
 | item | figure or state | source |
 |---|---|---|
-| Clock balance | the project's check fails at SS: the eight `u_dispatch.g_pass[3].handle` registers are clocked at 528.5 ps, 3.4 ps later than the 56 ps window allows against `u_engine2`'s registers (432.9 to 469.1 ps). FF passes. `make signoff` stops at this check, so the latency and five-slot checks were run after it in the same clone | C5, `runs/runs.rst`, record `release_1_1` |
-| Partition timing views | the views were written from the flow's own extraction. On that extraction, joined into one SPEF, they lie within 5 ps of flat timing at every boundary pin but hold through each engine's `vrd_ready` (-7.9 to -8.1 ps at SS) and through the top's `vd_ready` (-7.3 ps at SS), pessimistic in both (V2). A buffer beside each `vrd_ready` pin did not change the gap (X8), and its cause was not found. `scan_en`'s setup is left out of the check, since its worst flat path is bounded by a `set_max_delay` that no model holds; into `clk` registers the view reads up to 22 ps optimistic. On sign-off's extraction the views are off by up to 11 ps (engine, SS) and 18 ps (top, FF), the gap between the two extractors (V3); writing the views from sign-off's parasitics changes the top's layout and was not done. `make check-views` fails, so it is not in `make checks` | `runs/runs.rst`, record `view_boundary` (V3) |
-| Crosstalk | no sign-off check covers it. The flow's crosstalk stage closes the router's estimate (see the table above), but its warning of slow edges among the blocks gives only a count and the worst pin (2,388 pins of the top over 71.3 ps, worst `rebuffer377/A`, a data buffer, at 157.0 ps), so whether a clock, reset, scan enable or macro input is among them is not known. Couplings between a top wire on M7 and an engine wire below it are extracted at neither level | X9, `runs/runs.rst`, records `crosstalk_resets_clocks`, `port_strip` |
+| Top's slew limit on the layouts of bb646bf | sign-off's electrical check fails at the top: 22 pins over the 320 ps limit on the layouts of b082637 (S16, worst `load_slew11712/A` 479.9 ps at SS), on AHB write-data nets whose buffers stand in the port strip under the south engines and whose wires go round them through the channel (326 um of wire for 100 um apart). The routed repair leaves them, and buffers halfway on the routed wires could not be placed in the full channel (X27 to X30). Listed in `signoff/pending`; the fix needs room in that channel or those pins at its foot | S16, S17, `runs/runs.rst`, record `slow_edges` |
+| Crosstalk at the top | the crosstalk stage reads +6.6 ps setup and +9.4 ps hold with the coupling terms (X25), but one reset net inside the top's tree (`net10091`) can be moved by 0.66 of the supply, and 28 scan-enable pins (worst `max_length11675/A`, 119.9 ps at FF, behind `test_mode`'s run from its pin) and 9 engine inputs (worst 82.4 ps) keep slow edges; listed in `signoff/pending`. The engine's slow-edge lists are empty (X19). Couplings between a top wire and an engine wire below it do not arise: no top wire lies over an engine on M6 or M7 (X15) | X19, X25, X15, `runs/runs.rst`, records `crosstalk_1_2`, `slow_edges`, `top_over_engines` |
+| Partition views | on the layouts of cc70522 the views agree with flat timing on sign-off's parasitics within 5 ps at every boundary pin of both levels at SS and FF (V4), and `make check-views` is in `make checks`. On the layouts of b082637 the flow-stage check read one engine pin at -5.0 ps (`u_engine1/rld_wdata[53]` setup at SS, pessimistic); on those of bb646bf, with the same engine, it passes at both levels and corners (V5: worst -4.3 ps, engine SS). The check on sign-off's own runs of bb646bf (C7) is in `runs/runs.rst` | V4, V5, C7, `runs/runs.rst`, records `view_boundary`, `release_1_2_work` |
+| Top global route | the second global route, which detailed routing starts from, has no gcell edge short of tracks at either level; the top's first global route ends with 2 short edges at the mouth of the pin channel between payload banks 2 and 3, counted and left to the repair's second route | X19, X25, `runs/runs.rst`, record `route_overflow` |
 | DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 1,330 of the top's 1,617 (347 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
 | LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
 | SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
-| Top global route | the top's global route ends its rounds with 1,980 gcell edges short of tracks, which the detailed router clears with no violation | `runs/runs.rst`, record `port_strip` |
 | Size | about 132,300 cells as synthesized (4 x 28,885 + 16,796), against about 113,000 estimated; each level stays within its ceiling | S13, S14 size |
 | Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S14 mutants, design review section Mutants |
 | Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
 | Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
+
+## Toward release 1.2
+
+Release 1.2 is not made. Its aim is one `make signoff` that passes whole,
+the project's checks included, with views that agree with sign-off. The RTL
+is that of release 1.0; every change is in the flow, the clock tree and the
+views (records `clock_balance`, `extraction`, `view_boundary`,
+`route_overflow`, `top_over_engines`, `crosstalk_1_2`, `slow_edges` and
+`release_1_2_work` in `runs/runs.rst`):
+- The clock tree stage buffers small gated clock nets before the tree is
+  built, so that the builder balances them: the pass gates' registers,
+  43 ps late at release 1.1, lie within the window (C6, on the layouts of
+  cc70522).
+- The final layouts are extracted with OpenROAD as sign-off extracts them
+  (the engine's SPEF equals sign-off's line for line), and the views, the
+  final report and the flow-stage checks read that SPEF; the views time
+  each gate input on its own, as sign-off does. The views then agree with
+  flat timing within 5 ps at every boundary pin at SS and FF (V4), and
+  `make check-views` is part of `make checks`.
+- The crosstalk stage lists the slow-edge pins by class and fails on any
+  clock, reset, scan-enable or macro-input pin that the pending list does
+  not hold (`make crosstalk-bad-edges` shows it failing). A slow-edge step
+  empties the engine's lists on its global routes (X17, X19) and cuts the
+  top's on its routed wires (X25).
+- The route stage counts the gcell edges short of tracks after each global
+  route and stops on any after the second.
+- `make wire-over-engines` measures the top's wire over the engines: none
+  on M6 or M7 (X15).
+
+The engine of b082637, which the later commits leave as it was, was signed
+off: SIGNOFF PASS, setup +76.2 ps and hold +12.8 ps (S15). The top of
+b082637 failed sign-off's electrical check with 22 pins over the 320 ps
+slew limit (S16). The top of bb646bf, with the routed slow-edge step,
+passed every sign-off check but that slew item, now pending, with setup
++67.6 ps and hold +10.7 ps (S17, 21 pins over at SS, worst 458.4 ps).
+One `make signoff --record` on these layouts then ended with exit 0: SIGNOFF PASS for the engine (S18) and SIGNOFF OPEN for the top (S19, open only on that item, so not signed off), and every project check passed (C8); `runs/signoff.csv` holds its figures. On those layouts the views agree with flat timing within
+5 ps at every boundary pin (V5), the clock balance passes with 19.7 ps to
+spare at SS and 39.9 ps at FF, and flat timing reads +101 ps of setup and
++11 ps of hold (C7, flow stage). The crosstalk stage on bb646bf's layouts: engine +22.3 ps setup
+and +10.7 ps hold with the coupling terms (X19), top +6.6 and +9.4 ps
+(X25), both above release 1.1's +5.7 and +7.1 ps at the top and below its
++31.8 and +11.0 ps in the engine. What blocks the release: the top's slew
+limit on the AHB write-data nets that climb the channel between the south
+engines, and the crosstalk rows of `signoff/pending`. The release run of
+the Building and testing section has not been made for 1.2: with an item
+open, `--release` fails by design.
 
 ## Release 1.1
 
@@ -207,6 +253,8 @@ specification's limits and checks the floorplan, scan and bump targets.
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off, engine first, then the top, then the project's own checks.
 `make handoff` collects the views for chip integration in `build/handoff/`.
+`make wire-over-engines` measures the top's signal wire over each engine,
+and `make picture-channel` draws the channel between the south engines.
 The release, which the table above reports, was made from a clean clone of
 its commit as
 
