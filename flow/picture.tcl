@@ -1,4 +1,4 @@
-# Layout picture of a level from its final DEF
+# Layout picture of a level, or of one area of it, from its final DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,8 +11,10 @@ if {$::env(LEVEL) eq "rve_top"} {
 }
 read_def $::env(BUILD_DIR)/final.def
 
-# The supply mesh hides the cells and signal wires.
-save_image -width 900 \
+# The supply mesh hides the cells and signal wires. AREA, "x1 y1 x2 y2" in
+# microns, draws that area alone.
+set area [expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}]
+save_image {*}$area -width 900 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)

@@ -74,6 +74,27 @@ parasitics, V3 on sign-off's), which the release rebuilt identically.
 Closed: every row above but the last two. Open: the partition views and the
 clock balance, both missed and listed in `signoff/pending` and below.
 
+The head of the repository, commit e070313 (layouts of bb646bf), is not a
+release. Its figures, each from one run named in `runs/runs.rst`:
+
+| target | limit | measured at the head | run | commit |
+|---|---|---|---|---|
+| core clock, `func`, SS, engine | setup slack >= 0 | +76.2 ps | S18 | e070313 |
+| core clock, `func`, SS, top | setup slack >= 0 | +67.6 ps | S19 | e070313 |
+| hold, every mode and corner | >= 0 | +12.8 ps engine, +10.7 ps top (FF) | S18, S19 | e070313 |
+| slew, top | at most 320 ps | missed: 21 pins over at SS, worst 458.4 ps (pending) | S19 | e070313 |
+| flat timing, one joined SPEF | >= 0 | +101 ps setup (SS), +11 ps hold (FF) | C8 | e070313 |
+| static IR drop, top's grid, peak | 1.8% | 1.68% (VDD) | C8 | e070313 |
+| static IR drop, flat, 1.25 x peak | 3% | 2.09% (VDD at `u_engine2`) | C8 | e070313 |
+| clock balance against each engine | within 56 ps | 19.7 ps to spare at SS, 39.9 ps at FF | C7, C8 | e070313 |
+| partition views against flat timing | within 5 ps at every boundary pin | within 5 ps, worst -4.3 ps (engine, SS) | V5, C8 | e070313 |
+| crosstalk estimate, `func` | slack >= 0, no guarded pin slow | setup +22.3 / +6.6 ps, hold +10.7 / +9.4 ps (engine / top); the top keeps 1 reset net, 28 scan-enable and 9 engine-input pins (pending) | X19, X25 | bb646bf |
+
+Closed at the head: every row but the slew limit and the crosstalk pins
+of the top, which stand in `signoff/pending`. Pictures of the head's
+layouts: `doc/images/rve_top_head.png`, `rve_engine_head.png` and
+`rve_top_channel.png` (`make pictures-head picture-channel`).
+
 ## Open items
 
 Each item below was seen in a run or found by reading. The first is a
