@@ -54,6 +54,15 @@ proc repair_on_routed_wires {hold_margin setup_margin rules} {
     -extract_args [list -ext_model_file $rules -exact]
 }
 
+# Limit repair on extracted routed wires, timed without the coupling terms,
+# so that it mends the slew and load that sign-off's electrical check reads
+# and not the router's crosstalk estimate. It routes only what it changes,
+# and makes no setup or hold round where those are met.
+proc repair_limits_on_routed_wires {rules} {
+  repair_routed_timing -rounds 2 -skip_hold -design_args {-slew_margin 5 -cap_margin 5} \
+    -extract_args [list -ext_model_file $rules -exact]
+}
+
 # Timing with the router's crosstalk estimate: its coupling terms alone,
 # without the fitted sign-off terms. The setting is kept in the database, so
 # it is taken off again before a stage saves.
