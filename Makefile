@@ -130,9 +130,11 @@ check-floorplan: $(ENGINE)/place.odb $(TOP)/place.odb
 	! $(ENGINE_ENV) STAGE=check CHECK_EDIT=tests/cases/spoiled_floorplan.tcl $(LAYOUT) flow/check_floorplan.tcl \
 	  > $(ENGINE)/check_spoiled.log 2>&1
 	grep -E '^FAIL' $(ENGINE)/check_spoiled.log
-	! $(TOP_ENV) STAGE=check CHECK_EDIT=tests/cases/spoiled_crossbar.tcl $(LAYOUT) flow/check_floorplan.tcl \
+	! $(TOP_ENV) STAGE=check CHECK_EDIT=tests/cases/spoiled_top_floorplan.tcl $(LAYOUT) flow/check_floorplan.tcl \
 	  > $(TOP)/check_spoiled.log 2>&1
 	grep -E '^FAIL  crossbar registers' $(TOP)/check_spoiled.log
+	grep -E '^FAIL  south pins' $(TOP)/check_spoiled.log
+	grep -E '^FAIL  channel holds' $(TOP)/check_spoiled.log
 
 # The stage checks must stop a stage whose constraints leave ports untimed.
 check-stage-guard: $(ENGINE)/place.odb

@@ -42,13 +42,16 @@ foreach inst [$block getInsts] {
 foreach macro $macros {
   check [expr {[$macro getOrient] in {R0 MX MY R180}}] "[$macro getName] is placed [$macro getOrient]"
 }
+# The top's engines keep the channel's halo at their sides.
 set halo [expr {$level eq "rve_engine" ? $engine_macro_halo : $top_macro_halo}]
 set intruders 0
 foreach macro $macros {
   set box [$macro getBBox]
   set margin [expr {round($halo * $dbu) - 1}]
-  set left [expr {[$box xMin] - $margin}]
-  set right [expr {[$box xMax] + $margin}]
+  set side $margin
+  if {[[$macro getMaster] getName] eq "rve_engine"} { set side [expr {round($top_channel_halo * $dbu) - 1}] }
+  set left [expr {[$box xMin] - $side}]
+  set right [expr {[$box xMax] + $side}]
   set bottom [expr {[$box yMin] - $margin}]
   set top [expr {[$box yMax] + $margin}]
   foreach inst [$block getInsts] {
@@ -59,7 +62,7 @@ foreach macro $macros {
     }
   }
 }
-check [expr {$intruders == 0}] "no cell within the $halo um keep-out of a macro ($intruders found)"
+check [expr {$intruders == 0}] "no cell within the keep-out of a macro ($intruders found)"
 
 # Pin sides
 proc edge_of {term} {
@@ -128,6 +131,32 @@ if {$level eq "rve_engine"} {
     set channel [micron [expr {[[engine_box $east] xMin] - [[engine_box $west] xMax]}]]
     check [expr {$channel > 0 && $channel <= 12.0}] [format "channel between %s and %s is %.1f um" $west $east $channel]
   }
+  # South pins at the channel's foot, between the south engines
+  set foot_left [[engine_box u_engine2] xMax]
+  set foot_right [[engine_box u_engine3] xMin]
+  set off_foot {}
+  foreach term [$block getBTerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] in {POWER GROUND}} continue
+    if {[edge_of $term] ne "bottom"} continue
+    set box [$term getBBox]
+    if {[$box xMin] < $foot_left || [$box xMax] > $foot_right} { lappend off_foot [$term getName] }
+  }
+  check [expr {![llength $off_foot]}] [format "south pins between x = %.2f and %.2f um (%d off: %s)" \
+    [micron $foot_left] [micron $foot_right] [llength $off_foot] [lrange $off_foot 0 4]]
+
+  # The channel below the spine holds only buffers, inverters and taps
+  set spine_bottom [[engine_box u_engine2] yMax]
+  set channel_cells 0
+  set channel_logic {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMax] > $spine_bottom || [$box xMin] < $foot_left || [$box xMax] > $foot_right} continue
+    incr channel_cells
+    if {![regexp {^(BUF|INV|TAPCELL)} [[$inst getMaster] getName]]} { lappend channel_logic [$inst getName] }
+  }
+  check [expr {![llength $channel_logic]}] [format "channel holds %d cells, %d of them logic (%s)" \
+    $channel_cells [llength $channel_logic] [lrange $channel_logic 0 4]]
+
   set ratio [expr {double([$die dx]) / [$die dy]}]
   check [expr {abs($ratio - 1.5) < 0.01}] [format "die is %.3f:1" $ratio]
 

@@ -28,7 +28,7 @@ source flow/floorplan_$level.tcl
 # Sign-off allows 30 um from any cell to a tap; rows are cut around the
 # macro halos so that every row piece gets its own taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $tap_halo -halo_width_y $tap_halo
 
 source flow/scan.tcl
 scan_swap

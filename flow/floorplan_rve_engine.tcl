@@ -2,6 +2,7 @@
 # comparator array in the middle, ports on the south edge towards the east.
 
 set macro_halo $engine_macro_halo
+set tap_halo $macro_halo
 
 # Cell and macro area of the netlist
 # Scan flops are a quarter wider than the plain ones they replace.

@@ -21,38 +21,6 @@ source $platform/openRoad/make_tracks.tcl
 align_routing_tracks
 puts "top die: $die_width x $die_height um, spine [expr {$spine_top - $spine_bottom}] um tall"
 
-# Standard cells live in the spine, and in a port strip below it: the
-# channel between the south engines and the edge under the south pins. The
-# south ports' buffers and the first repeaters of their nets stand there, so
-# that no port or reset drives the 120 um up the channel itself.
-set channel_left [expr {$top_edge_margin + $engine_width + $macro_halo}]
-set channel_right [expr {$top_edge_margin + $engine_width + $top_pair_gap - $macro_halo}]
-set strip_left [expr {$die_width / 2.0 - $top_port_strip / 2.0}]
-set strip_right [expr {$die_width / 2.0 + $top_port_strip / 2.0}]
-set strip_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set bottom [micron [$box yMin]]
-  set top [micron [$box yMax]]
-  if {$bottom >= $spine_bottom + $macro_halo && $top <= $spine_top - $macro_halo} continue
-  if {$top <= $spine_bottom - $macro_halo} {
-    if {$top <= $top_edge_margin - $macro_halo} {
-      lassign [list $strip_left $strip_right] left right
-    } else {
-      lassign [list $channel_left $channel_right] left right
-    }
-    set origin [micron [$box xMin]]
-    set first [expr {int(ceil(($left - $origin) / $site_width))}]
-    set sites [expr {int(floor(($right - $origin) / $site_width)) - $first}]
-    odb::dbRow_create $block [$row getName]_port [$row getSite] \
-      [expr {[$box xMin] + round($first * $site_width * $dbu)}] [$box yMin] \
-      [$row getOrient] [$row getDirection] $sites [$row getSpacing]
-    incr strip_rows
-  }
-  odb::dbRow_destroy $row
-}
-puts "top port strip: $strip_rows rows"
-
 # place_macro puts the pins of mirrored copies on the routing tracks, which
 # the detailed router needs to reach them.
 proc place_fixed {inst x y orientation} {
@@ -95,13 +63,77 @@ set queue_height [micron [[$queue getMaster] getHeight]]
 set queue_y [expr {round((($spine_bottom + $spine_top - $queue_height) / 2.0) / $row_height) * $row_height}]
 place_fixed $queue 20.0 $queue_y R0
 
-# Pins: ingress west and verdicts east along the spine, the rest south at the channel
+# Rows
+# Standard cells live in the spine and in the channel between the south
+# engines, which the south ports' wires climb. The channel's rows hold the
+# port buffers, the repeaters of the south nets and the clock and reset
+# trunks. The engines' abstract blocks M1 to M7 up to their outline, and the
+# engine keeps its own 1.08 um core margin inside it, so the channel's rows
+# and rails stop only half a micron short of it, which clears the rails' end
+# spacing. The rows stop the full halo short of the banks, the queue and the
+# engines' port edges, as the memories' grids do. The rows are cut here, so
+# the tap cells cut nothing more.
+set core_left [micron [[$block getCoreArea] xMin]]
+set core_right [micron [[$block getCoreArea] xMax]]
+set channel_left [expr {[micron [[[lindex $engines 2] getBBox] xMax]] + $top_channel_halo}]
+set channel_right [expr {[micron [[[lindex $engines 3] getBBox] xMin]] - $top_channel_halo}]
+set keep_out {}
+foreach inst [concat $banks [list $queue]] {
+  set box [$inst getBBox]
+  lappend keep_out [list [expr {[micron [$box xMin]] - $macro_halo}] [expr {[micron [$box yMin]] - $macro_halo}] \
+    [expr {[micron [$box xMax]] + $macro_halo}] [expr {[micron [$box yMax]] + $macro_halo}]]
+}
+set channel_rows 0
+set spine_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bottom [micron [$box yMin]]
+  set top [micron [$box yMax]]
+  set pieces {}
+  if {$top <= $spine_bottom + $macro_halo} {
+    lappend pieces [list $channel_left $channel_right]
+    incr channel_rows
+  } elseif {$bottom >= $spine_bottom + $macro_halo && $top <= $spine_top - $macro_halo} {
+    set pieces [list [list $core_left $core_right]]
+    foreach box_out $keep_out {
+      lassign $box_out out_left out_bottom out_right out_top
+      if {$top <= $out_bottom || $bottom >= $out_top} continue
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece left right
+        if {$out_left > $left} { lappend cut [list $left [expr {min($right, $out_left)}]] }
+        if {$out_right < $right} { lappend cut [list [expr {max($left, $out_right)}] $right] }
+      }
+      set pieces $cut
+    }
+    incr spine_rows
+  }
+  set origin [micron [$box xMin]]
+  foreach piece $pieces {
+    lassign $piece left right
+    set first [expr {int(ceil(($left - $origin) / $site_width - 1e-6))}]
+    set sites [expr {int(floor(($right - $origin) / $site_width + 1e-6)) - $first}]
+    if {$sites * $site_width < 1.0} continue
+    odb::dbRow_create $block [$row getName]_[incr row_pieces] [$row getSite] \
+      [expr {[$box xMin] + round($first * $site_width * $dbu)}] [$box yMin] \
+      [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+  }
+  odb::dbRow_destroy $row
+}
+set tap_halo 0.0
+puts [format "top rows: %d in the spine, %d in the channel, %.2f um wide" $spine_rows $channel_rows \
+  [expr {$channel_right - $channel_left}]]
+
+# Pins
+# Ingress west and verdicts east along the spine. Every south port stands at
+# the foot of the channel between the south engines, on the vertical layers,
+# so that its wire climbs the channel straight to the spine and never runs
+# under an engine. The clocks and the asynchronous resets take the middle of
+# the foot, which their trunks climb with their repeaters.
 set_io_pin_constraint -pin_names [get_ports pf_*] -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names [get_ports vd_*] -region right:$spine_bottom-$spine_top
-# The clocks and the asynchronous resets enter at the foot of the channel
-# between the south engines, which they climb with their repeaters.
 set channel_ports {clk hclk rst_n hresetn}
-set_io_pin_constraint -pin_names $channel_ports -region bottom:[expr {$centre - 3.0}]-[expr {$centre + 3.0}]
+set_io_pin_constraint -pin_names $channel_ports -region bottom:[expr {$centre - 1.0}]-[expr {$centre + 1.0}]
 set south_ports {}
 foreach term [$block getBTerms] {
   set name [$term getName]
@@ -109,6 +141,5 @@ foreach term [$block getBTerms] {
   if {[[$term getNet] getSigType] in {POWER GROUND}} continue
   lappend south_ports $name
 }
-set_io_pin_constraint -pin_names $south_ports \
-  -region bottom:[expr {$centre - 30.0}]-[expr {$centre + 30.0}]
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_left-$channel_right
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} -min_distance 2 -min_distance_in_tracks

@@ -47,8 +47,10 @@ if {$level eq "rve_engine"} {
   # Without a wider cut pitch the M8/M9 via arrays fail the GDS wire check.
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-  # Engines meet M8 with their M7 straps
-  define_pdn_grid -name engines -macro -cells rve_engine -halo {1.0 1.0 1.0 1.0}
+  # Engines meet M8 with their M7 straps. The rails reach the channel's rows
+  # beside them.
+  define_pdn_grid -name engines -macro -cells rve_engine \
+    -halo [list $top_channel_halo 1.0 $top_channel_halo 1.0]
   add_pdn_connect -grid engines -layers {M7 M8}
 }
 

@@ -31,12 +31,26 @@ if {$level eq "rve_top"} {
     if {[$box xMax] <= $centre_x} { set zone_left [expr {max($zone_left, [$box xMin])}] }
     if {[$box xMin] >= $centre_x} { set zone_right [expr {min($zone_right, [$box xMax])}] }
   }
+  # The zones end at the engines' port edges. The legaliser keeps a zone's
+  # rows for its own cells, and a south zone that reached down into the
+  # channel kept the repeaters of the south nets out of it.
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  foreach engine [$block getInsts] {
+    if {[[$engine getMaster] getName] ne "rve_engine"} continue
+    set box [$engine getBBox]
+    if {[$box yMin] > $centre_y} {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    } else {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    }
+  }
   set north [odb::dbRegion_create $block crossbar_north]
   $north setRegionType INCLUSIVE
-  odb::dbBox_create $north $zone_left $bank_top $zone_right [$die yMax]
+  odb::dbBox_create $north $zone_left $bank_top $zone_right $spine_top
   set south [odb::dbRegion_create $block crossbar_south]
   $south setRegionType INCLUSIVE
-  odb::dbBox_create $south $zone_left [$die yMin] $zone_right $bank_bottom
+  odb::dbBox_create $south $zone_left $spine_bottom $zone_right $bank_bottom
   foreach engine [$block getInsts] {
     if {[[$engine getMaster] getName] ne "rve_engine"} continue
     set region [expr {[[$engine getBBox] yMin] > $centre_y ? $north : $south}]
@@ -151,9 +165,10 @@ proc take_spot {inst x y} {
 # Ports of the top
 # Each port's buffer stands at its pin, so that the pin sees only its own few
 # microns of wire, which the block's timing view holds as a pin capacitance.
-# The south ports' buffers stand in the port strip and drive the run of about
-# 120 um up the channel, so they are BUFx4. They are placed and locked before
-# global placement, which then places the logic around them.
+# The south ports' buffers stand at the foot of the channel between the south
+# engines and drive the run of about 100 um up the channel, so they are
+# BUFx4. They are placed and locked before global placement, which then
+# places the logic around them.
 if {$level eq "rve_top"} {
   set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set core_bottom [[$block getCoreArea] yMin]
@@ -199,20 +214,35 @@ if {$level eq "rve_top"} {
     lappend port_buffers $inst
   }
 
-  # The channel and the strip are kept for the ports' buffers and the
-  # repeaters that repair puts on their nets: a soft blockage keeps global
-  # placement out. Left free, it drew AHB registers down the channel after
-  # their port buffers, and their clock arrived 220 ps after the others.
-  set strip_top 0
-  foreach engine [$block getInsts] {
-    if {[[$engine getMaster] getName] ne "rve_engine"} continue
-    set box [$engine getBBox]
-    if {[$box yMin] < [[$block getDieArea] yMax] / 2} { set strip_top [expr {max($strip_top, [$box yMax])}] }
-  }
-  set die [$block getDieArea]
-  set blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_top]
+  # The channel is kept for the ports' buffers, the repeaters that repair
+  # puts on their nets and the clock and reset trunks: a soft blockage keeps
+  # global placement out. Left free, it drew AHB registers down the channel
+  # after their port buffers, and their clock arrived 220 ps after the others.
+  set blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $spine_bottom]
   $blockage setSoft
-  puts "ports: [llength $port_buffers] buffers locked at their pins, soft blockage up to [expr {$strip_top / double($dbu)}] um"
+  puts "ports: [llength $port_buffers] buffers locked at their pins, soft blockage up to [expr {$spine_bottom / double($dbu)}] um"
+
+  # First loads of the AHB ports
+  # The gates that the AHB inputs reach first and the registers that drive
+  # the AHB outputs join the south crossbar zone, which spans the channel's
+  # mouth, so that every AHB net climbs the channel and ends there rather
+  # than turning along the spine. A zone of their own inside that one took
+  # its rows from the crossbar registers, and legalisation failed.
+  foreach term [$block getBTerms] {
+    if {![regexp {^h(sel|addr|trans|write|size|wdata|ready|readyout|resp|rdata)} [$term getName]]} continue
+    set members [[$term getNet] getITerms]
+    if {![llength $members]} continue
+    set port_buffer [[lindex $members 0] getInst]
+    if {[$term getIoType] eq "INPUT"} {
+      foreach member [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {[$member isInputSignal]} { $south addInst [$member getInst] }
+      }
+    } else {
+      set driver [[[$port_buffer findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL"} { $south addInst [$driver getInst] }
+    }
+  }
+  puts "south zone with the AHB ports' first loads: [llength [$south getRegionInsts]] cells"
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -11,9 +11,9 @@ set engine_pin_span {0.45 0.98}
 set engine_chains 4
 
 # Top level
-set top_edge_margin 5.0
-set top_pair_gap 10.0
-set top_port_strip 70.0
+set top_edge_margin 4.0
+set top_pair_gap 12.0
+set top_channel_halo 0.54
 set top_bank_group_gap 20.0
 set top_bank_channel 10.0
 set top_macro_halo 2.0
