@@ -76,13 +76,14 @@ $(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	@$(STAMP) $@ $(TOP)/place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl flow/edges.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/cts.odb flow/route.tcl flow/edges.tcl flow/south_nets.tcl $(BACKEND_SCRIPTS) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_func.stamp: $(TOP)/route.odb FORCE
 	@$(STAMP) $@ $(TOP)/route.odb flow/eco.tcl flow/edges.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 $(TOP)/eco_shift.stamp: $(TOP)/eco_func.odb FORCE
 	@$(STAMP) $@ $(TOP)/eco_func.odb flow/eco.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) constraints/rve_top.shift.sdc $(ENGINE_VIEWS)
 $(TOP)/final.stamp: $(TOP)/eco_shift.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco_shift.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/common.tcl $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
+	@$(STAMP) $@ $(TOP)/eco_shift.odb flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/south_nets.tcl flow/common.tcl \
+	  $(LAYOUT_TOOL_FILES) $(TOP_SDC) $(ENGINE_VIEWS)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/place.odb
 	$(TOP_ENV) $(BACKEND_CORNERS) STAGE=cts $(LAYOUT) flow/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)

@@ -19,7 +19,7 @@ set_level_layers_and_cells
 
 # Sign-off read hold on the port paths up to 8 ps tighter than this
 # extraction does, so hold gets a margin of 10 ps here, as in the earlier
-# stages. Slew was mended before routing.
+# stages.
 # Repair sees the router's crosstalk estimate, so that paths slowed or sped
 # up by switching neighbours are mended with the rest.
 # At the top the slow edges are mended here, on the routed wires: on the
@@ -29,6 +29,11 @@ if {$level eq "rve_top" && $mode eq "func"} {
   source flow/edges.tcl
   time_on_extracted_wires $platform/rcx_patterns.rules
   sharpen_routed_slow_edges eco
+}
+
+# Slew and load limits on the routed wires, as sign-off reads them
+if {$mode eq "func"} {
+  repair_limits_on_routed_wires $platform/rcx_patterns.rules
 }
 
 time_with_crosstalk_terms

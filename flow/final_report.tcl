@@ -15,3 +15,18 @@ report_clock_skew -digits 1 >> $build/final.slack.rpt
 report_design_area >> $build/final.slack.rpt
 report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $build/final.paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full -digits 1 >> $build/final.paths.rpt
+
+# Pins over the library's slew and load limits, which sign-off's electrical
+# check reads
+set slew_pins [sta::max_slew_violation_count]
+set load_pins [sta::max_capacitance_violation_count]
+set report [open $build/final.slack.rpt a]
+puts $report "pins over the slew limit $slew_pins"
+puts $report "pins over the capacitance limit $load_pins"
+close $report
+report_check_types -max_slew -max_capacitance -violators > $build/final.limits.rpt
+
+if {$level eq "rve_top"} {
+  source flow/south_nets.tcl
+  report_south_nets $build/south_nets.final.txt detailed_route 320.0
+}

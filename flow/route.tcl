@@ -127,6 +127,10 @@ if {[count_overflow second]} {
 }
 estimate_parasitics -global_routing
 report_stage grt
+if {$level eq "rve_top"} {
+  source flow/south_nets.tcl
+  report_south_nets $build/south_nets.grt.txt global_route 320.0
+}
 
 # Detailed routing starts only near timing closure, since its repairs
 # recover little and each reroute costs many minutes.
