@@ -38,6 +38,17 @@ if {$mode eq "func"} {
 
 time_with_crosstalk_terms
 repair_on_routed_wires 10 5 $platform/rcx_patterns.rules
+
+# The timing repair rebuffers some of the trees that the slow-edge step
+# mended. Guarded pins that it leaves over the crosstalk estimate's own
+# threshold, with the coupling terms on, are mended once more. These are
+# few, and a far load's slow edge is its wire's, so their buffer goes
+# halfway from 40 um on.
+if {$level eq "rve_top" && $mode eq "func"} {
+  set edge_limits {SS 108.3 FF 71.3}
+  set edge_halfway 40.0
+  sharpen_routed_slow_edges eco_late
+}
 time_without_crosstalk_terms
 check_routed_wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

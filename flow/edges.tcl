@@ -20,6 +20,9 @@ set edge_limits {SS 86.0 FF 57.0}
 # (record slow_edges).
 set edge_setup_reserve 60.0
 
+# Groups farther than this from their driver get their buffer halfway
+set edge_halfway 80.0
+
 proc edge_is_repeater {pin} {
   set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
   expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
@@ -145,7 +148,7 @@ proc edge_centre {pins} {
 # buffer at its pin. The slow loads are taken in groups that one buffer can
 # serve; a lone group near a buffer or inverter gets a stronger driver, and
 # every other group with the setup slack to spare a buffer of its own, among
-# its loads, or halfway to them when they lie over 80 um from the driver.
+# its loads, or halfway to them when they lie far from the driver.
 # The new and resized cells are kept from later repairs, which else size
 # them back down for hold. Returns the number of nets mended.
 proc sharpen_slow_edges {stage} {
@@ -205,7 +208,7 @@ proc sharpen_slow_edges {stage} {
       }
       lassign [edge_centre $group] cx cy
       set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
-      if {$reach > 80.0} {
+      if {$reach > $::edge_halfway} {
         set x [expr {($cx + $dx) / 2.0 / $dbu}]
         set y [expr {($cy + $dy) / 2.0 / $dbu}]
         set what "halfway"
@@ -214,8 +217,19 @@ proc sharpen_slow_edges {stage} {
         set y [expr {$cy / $dbu}]
         set what "among them"
       }
+      # A load that an earlier round put in is held from later repairs, and
+      # the buffer insertion refuses such a load until it is released.
+      set held {}
+      foreach pin $group {
+        set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[$load isDoNotTouch]} {
+          $load setDoNotTouch 0
+          lappend held $load
+        }
+      }
       set buffer [insert_buffer -load_pins $group -buffer_cell BUFx6f_ASAP7_75t_L -location [list $x $y] \
         -buffer_name edge_$stage -net_name edge_$stage]
+      foreach load $held { $load setDoNotTouch 1 }
       lappend kept [sta::sta_to_db_inst $buffer]
       puts [format "edges: %s gets a buffer %s (%.0f um) for %d slow pins" $name $what $reach [llength $group]]
     }
