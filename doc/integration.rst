@@ -5,8 +5,10 @@ Integration notes
 Grado-RVE is delivered as one hard block, ``rve_top``, with its four engine
 partitions already merged in. It is 484.272 x 322.92 um, takes packets and
 candidates from the pre-filter on its west edge, sends verdicts on its east
-edge and has its AHB-Lite, clock, reset and scan pins on its south edge, within
-30 um of its centre line. Power comes from flip-chip bumps straight above it.
+edge and has its AHB-Lite, clock, reset and scan pins on its south edge, at
+the foot of the 12 um channel between its south engines: 137 pins on M3, M5
+and M7 between x = 236.69 and 247.61 um, the clocks and resets within 1 um
+of the centre line. Power comes from flip-chip bumps straight above it.
 The ports and registers are specified in Grado-RVE ports and registers and the
 block's structure in Grado-RVE shift-and rule verifier. These notes cover what
 the chip team needs to place, clock, power and test it.
@@ -137,10 +139,12 @@ each net. Each bump's 16 um pad must join every strap of its own net under
 it (``signoff/rve_top.bumps.toml`` lists the points for the drop analysis). The block owns M8 and M9 for power only, and no chip
 signal may route over it on those layers. Signals route on M1 to M7 inside
 the block. Nothing routes over an engine below M8: each engine's abstract
-blocks M1 to M7 over its whole outline, and on the routed top (run X15,
-``make wire-over-engines``) the only top wire over an engine is the 10 um
-of M5 pin ends along its edge, with none on M6 or M7; the top's M8 and M9
-straps run over the engines. A chip wire may not cross the block at all,
+blocks M1 to M7 over its whole outline, and on the routed top of release
+1.2 (``make wire-over-engines``) the only top wire over an engine is 8 to
+12 um of M5 pin ends along its port edge, with none on M6 or M7; the top's
+M8 and M9 straps run over the engines. Every south-edge signal climbs
+the channel between the south engines, so a chip wire that reaches a south
+pin should come straight up to the channel's foot. A chip wire may not cross the block at all,
 since its abstract is one obstruction on every layer.
 
 Static IR drop inside the block is budgeted at 2.4% of the supply per rail at

@@ -175,7 +175,7 @@ Integration notes (section Clocks). Every input is driven by a
      - ``clk``
      - ``func``
      - 0.222 ns
-   * - ``scan_in[19]``, ``scan_out[19]``
+   * - ``scan_en``, ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
      - ``func``
      - 0.8 ns
@@ -186,7 +186,11 @@ Integration notes (section Clocks). Every input is driven by a
 
 In ``func``, ``rst_n`` and ``hresetn`` are asynchronous and only bounded to
 one ``clk`` period from the pin. ``test_mode`` is static in each mode, and
-``scan_en`` is static in ``shift``.
+``scan_en`` is static in ``shift``. Both edges of ``scan_en`` are timed in
+``func``, into the ``clk`` registers against ``clk`` and into the ``hclk``
+registers (chain 19 and the AHB slave) against ``hclk``, each with its own
+domain's budget. A test switches ``scan_en`` between shift and capture with
+both clocks at 10 ns, so the functional check covers those edges.
 
 Packets
 =======

@@ -404,11 +404,12 @@ Floorplan
 =========
 
 The block is a 3:2 rectangle of 484.272 x 322.92 um, derived below from the
-engine's outline. A spine 125 um tall runs west to east through the middle,
+engine's outline. A spine 127 um tall runs west to east through the middle,
 with the ingress and candidate queue at its west end and the collector and AHB
 slave at its east end. The engines, 232.146 x 93.96 um each, stand in two pairs
-north and south of the spine, 10 um apart within a pair and 5 um from the
-block edge.
+north and south of the spine, 12 um apart within a pair and 4 um from the
+block edge. The south ports enter at the foot of the channel between the
+south engines and climb it to the spine (section South entry).
 
 ::
 
@@ -421,7 +422,8 @@ block edge.
    |                 ports (north)  |    |  ports (north)                 |
    | rule macros    u_engine2 (MX)  | ch |  u_engine3 (R180)  rule macros |
    +--------------------------------+----+--------------------------------+
-     west: pf_*         south: AHB, clocks, resets, scan         east: vd_*
+     west: pf_*     south, at the channel's foot: AHB, clocks,    east: vd_*
+                    resets, scan
 
 ``u_engine0`` (north-west) is placed R0 with its ports on its south edge,
 ``u_engine1`` MY, ``u_engine2`` MX and ``u_engine3`` R180. Every engine's ports
@@ -507,7 +509,10 @@ into the spine. The read-bus registers of the crossbar sit by that gap,
 between the inner pin channels of the two groups, above the banks for the
 north engines and below them for the south engines, so that each bus leaves
 its register straight towards its engines' edge. The floorplan check holds
-every register driving a ``pbr_rsp_*`` pin to that span. The
+every register driving a ``pbr_rsp_*`` pin to that span. These two zones end
+at the engines' port edges, because the legalizer keeps a zone's rows for the
+zone's own cells, and a south zone that reached down into the channel kept
+the south nets' repeaters out of it. The
 candidate queue macro stands 20 um from the west edge, beside the ingress,
 halfway up the spine.
 
@@ -526,9 +531,8 @@ halfway up the spine.
      - within the spine's span, M4 and M6, next to the ``vd`` registers
    * - ``h*``, clocks, resets, ``test_mode``, ``scan_*`` (137)
      - south
-     - within 30 um either side of the centre line, about the channel
-       between ``u_engine2`` and ``u_engine3``, M3 and M5; the wires reach
-       the channel along the 5 um strip below the engines
+     - at the foot of the channel between ``u_engine2`` and ``u_engine3``,
+       M3, M5 and M7, the clocks and resets within 1 um of the centre line
    * - engine ports (506 per engine)
      - edge facing the spine
      - from 45% to 98% of the core width counted from the engine's outer
@@ -536,6 +540,61 @@ halfway up the spine.
 
 Engines route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power only.
+
+South entry
+-----------
+
+Every south port reaches the spine through the channel between ``u_engine2``
+and ``u_engine3``. The engines' abstract blocks M1 to M7 over their whole
+outline, so the top cannot route over them, and the channel is the only way
+in. We therefore plan each south net from its pin to its first load as part
+of the floorplan.
+
+The pins stand at the channel's foot, on the vertical layers, so that each
+wire climbs the channel straight to the spine and none runs under an engine
+first. The channel is 12 um wide, the most the outline allows, and the block
+keeps its 484.272 x 322.92 um outline with 4 um edge margins. The engine
+keeps a 1.08 um core margin of its own inside its outline, so the top's rows
+and rails in the channel stop only 0.54 um (ten sites) from it. That clears
+the rails' end spacing to the engines' blockage and leaves rows 10.91 um
+wide. A soft blockage keeps global placement out of the channel, and the
+floorplan check fails on any logic cell in it, so its rows hold only the
+port buffers, the repeaters that repair puts on the south nets, the reset
+repeaters every 32 um and the clock trunks. Each port gets a BUFx4 next to
+its pin. The gates that the AHB inputs reach first and the registers that
+drive the AHB outputs belong to the south crossbar zone, which spans the
+channel's mouth below the banks, so every AHB net ends within about 30 um of
+the mouth instead of turning along the spine.
+
+.. list-table:: South entry
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - plan
+   * - pins at the foot, 137
+     - 60 on M3, 47 on M5 and 30 on M7, at least two tracks apart (72, 96
+       and 128 nm), between x = 236.69 and 247.61 um
+   * - channel
+     - 12 um between the engines, 366 rows of 10.91 um (202 sites) from the
+       core's lower edge to the spine, 1,078 um² of rows
+   * - cells in the channel after placement
+     - 1,048, all of them buffers, inverters and taps (run X31)
+   * - longest AHB net
+     - a BUFx4 at the pin drives about 100 um up the channel and up to
+       40 um along the spine to its first load, 125 to 145 um of wire,
+       with an expected slew of about 150 ps at SS, under half the
+       library's 320 ps limit
+
+The flow writes a table of every south net at the global route and on the
+routed layout (``south_nets.grt.txt`` and ``south_nets.final.txt`` in the
+top's build folder, ``flow/south_nets.tcl``). It follows each port through its
+buffers to the first logic load and gives the wire on the way and the
+slowest edge. A net counts as routed round an engine when a global-route guide
+of it lies beside or under a south engine. On X31 no south net is routed
+round an engine, the slowest south edge is 166.4 ps at the global route and
+97.5 ps when routed, and no pin of the top is over the library's slew or
+capacitance limit.
 
 Power grid
 ==========
@@ -610,13 +669,13 @@ core needs (5,618 + 4,515) / 0.48 = 21,110 um², and at 91.8 um it is 229.96 um
 wide, 229.986 um (4,259 sites) on the 54 nm site grid. A margin of 1.08 um on
 every side makes the engine 232.146 x 93.96 um.
 
-The block is two engines wide, with the 10 um channel between them and 5 um
-at each edge: 5 + 232.146 + 10 + 232.146 + 5 = 484.29 um, 484.272 um on the
+The block is two engines wide, with the 12 um channel between them and 4 um
+at each edge: 4 + 232.146 + 12 + 232.146 + 4 = 484.29 um, 484.272 um on the
 site grid. At 3:2 it is 322.85 um tall, 322.92 um on the 270 nm row grid. The two
-engine rows take 2 x (5 + 93.96) = 197.92 um of that, so the spine is 125 um
-tall. Its row of banks is 84 um tall, which leaves about 20 um above and below
+engine rows take 2 x (4 + 93.96) = 195.92 um of that, so the spine is 127 um
+tall. Its row of banks is 84 um tall, which leaves about 21 um above and below
 for the four 128-bit read buses and the wires to the engine ports. The spine
-(60,550 um²) holds eight banks (11,236 um²), the queue macro (234 um²) and
+(61,500 um²) holds eight banks (11,236 um²), the queue macro (234 um²) and
 the top's own logic, about 16,400 cells in about 2,500 um², so it is about 23%
 full. Over the whole block, cells and macros take about a third of the area.
 
@@ -637,10 +696,10 @@ full. Over the whole block, cells and macros take about a third of the area.
      - 232.146 x 93.96 um
      -
    * - channel between the engines of a pair
-     - 10 um
+     - 12 um
      - at most 12 um
    * - spine height
-     - 125 um
+     - 127 um
      -
    * - block outline
      - 484.272 x 322.92 um
