@@ -36,19 +36,21 @@ set_output_delay {*}$core -min 0 [get_ports {vd_valid vd_data*}]
 # clock's period outside, so that the long runs to the engines fit inside.
 # Both edges of scan_en are timed here, into each domain against that
 # domain's own clock: 222 ps outside for the clk registers and 800 ps for the
-# hclk ones (chain 19 and the AHB slave). The pair of clock exceptions keeps
-# each register from being timed against the other clock's reference, which
-# the clk/hclk bound would otherwise do while ignoring the capture clock's
-# latency. Shift holds scan_en high by case analysis, and the shift-capture
-# edges of a test come with 100 MHz clocks, so a 900 MHz check covers them.
-# Every line adds its delay, because the stages read these constraints again
-# once the clock tree is built.
+# hclk ones (chain 19 and the AHB slave). Shift holds scan_en high by case
+# analysis, and the shift-capture edges of a test come with 100 MHz clocks,
+# so a 900 MHz check covers them. Every line adds its delay, because the
+# stages read these constraints again once the clock tree is built.
 set_input_delay {*}$core -max 222 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -max 800 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Each register also sees the other domain's copy of that edge, which is a
+# crossing. Under the clk/hclk bounds below, that copy's budget would rest on
+# the launch clock's latency with the capture latency ignored, so these
+# copies are bounded to one hclk period instead; the edge itself is timed
+# above against the register's own clock.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Chain 19 shifts on hclk; the others belong to clk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
