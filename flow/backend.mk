@@ -15,7 +15,7 @@ EXTRACT = openroad -no_splash -no_init -threads 1 -exit
 BACKEND_SCRIPTS = flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES)
 BACKEND_CORNERS = CORNERS="SS FF"
 
-.PHONY: cts route final gds pictures pictures-head picture-channel wire-over-engines handoff signoff signoff-engine signoff-top slack-engine slack-top \
+.PHONY: cts route final gds pictures picture-channel wire-over-engines handoff signoff signoff-engine signoff-top slack-engine slack-top \
   cts-engine route-engine final-engine gds-engine cts-top route-top final-top gds-top
 
 cts: cts-engine cts-top
@@ -184,17 +184,8 @@ wire-over-engines: $(TOP)/final.def $(ENGINE)/rve_engine.lef
 
 pictures: doc/images/rve_engine.png doc/images/rve_top.png
 
-# Both levels as they stand at the head, beside the released pictures
-pictures-head: $(TOP)/final.def $(ENGINE)/final.def $(ENGINE)/rve_engine.lef flow/picture.tcl
-	mkdir -p doc/images
-	LEVEL=rve_engine BUILD_DIR=$(ENGINE) PICTURE=doc/images/rve_engine_head.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(ENGINE)/picture_head.log 2>&1 || (tail -20 $(ENGINE)/picture_head.log; exit 1)
-	LEVEL=rve_top ENGINE_LEF=$(ENGINE)/rve_engine.lef BUILD_DIR=$(TOP) PICTURE=doc/images/rve_top_head.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP)/picture_head.log 2>&1 \
-	  || (tail -20 $(TOP)/picture_head.log; exit 1)
-
-# The channel between the south engines and the port strip under them
-# (record slow_edges), from the layouts at the head
+# The channel between the south engines, which the south nets climb
+# (record south_entry)
 picture-channel: $(TOP)/final.def $(ENGINE)/rve_engine.lef flow/picture.tcl
 	mkdir -p doc/images
 	AREA="190 0 300 130" LEVEL=rve_top ENGINE_LEF=$(ENGINE)/rve_engine.lef BUILD_DIR=$(TOP) PICTURE=doc/images/rve_top_channel.png \
