@@ -47,22 +47,24 @@ our port registers see the same edge.
      - TT, 0.7 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``clk``
-     - 456 ps
-     - 344 ps
-     - 279 ps
+     - 416 ps
+     - 308 ps
+     - 247 ps
    * - ``hclk``
-     - 201 ps
-     - 156 ps
-     - 128 ps
+     - 124 ps
+     - 94 ps
+     - 77 ps
 
 These figures are the mean clock arrivals at the port registers that the
-release sign-off run of the routed block (S14 in the run table, commit
-753e0bb) reported, with the block's clock pins driven by a BUFx4. The port
-registers of ``clk`` lie within 41 ps of that mean at SS, 29 ps at TT and
-23 ps at FF (the limit is 55.5 ps), and those of ``hclk`` within 3 ps. Each
+release sign-off run of the routed block (S26 in the run table, commit
+2c3bd97) reported, with the block's clock pins driven by a BUFx4. The port
+registers of ``clk`` lie within 22 ps of that mean at SS, 16 ps at TT and
+13 ps at FF (the limit is 55.5 ps), and those of ``hclk`` within 3 ps. Each
 clock pin drives a BUFx12 beside it, at the foot of the channel between the
-south engines, which feeds the tree's root at the spine; release 1.0 had no
-such buffer and gave 419, 311 and 250 ps for ``clk``.
+south engines, which feeds the tree's root at the spine. Release 1.1 gave
+456, 344 and 279 ps for ``clk`` and 201, 156 and 128 ps for ``hclk``; the
+AHB slave's registers now stand at the channel's mouth, near the clock
+pins.
 
 Port budgets
 ============
@@ -302,17 +304,16 @@ Sign-off state
 .. figure:: images/ir_flat_VDD.png
 
    Static drop on VDD at 1.25 times peak power, flat, from the release's
-   hand-off (H3, on S13 and S14), equal to run C5 (the scale runs to 3%). The
-   other maps are ``doc/images/ir_*.png``.
+   hand-off (H4, on S25 and S26), equal to run C11 (the scale runs to 3%).
+   The other maps are ``doc/images/ir_*.png``.
 
-Release 1.1 is commit 753e0bb. One ``make signoff`` with ``--release`` from a
+Release 1.2 is commit 2c3bd97. One ``make signoff`` with ``--release`` from a
 clean clone of it rebuilt both levels and gave SIGNOFF PASS for the engine
-(S13) and the top (S14); the project's own checks passed on them but for the
-clock balance, 3.4 ps outside its window at SS (C5), and ``make handoff`` in
-the same clone wrote the views above (H3). At the peak workload at TT an
-engine takes 28.0 mW and the block 169.5 mW, SRAM estimates included. The
-static drop at that power is 0.39% in an engine against its share of 0.6%
-and 1.62% in the top's grid against 1.8%, and flat at 1.25 times peak it is
-2.12% against 3%.
+(S25) and the top (S26), the project's own checks passed on them (C11), and
+``make handoff`` in the same clone wrote the views above (H4). At the peak
+workload at TT an engine takes 28.1 mW and the block 170.2 mW, SRAM
+estimates included. The static drop at that power is 0.36% in an engine
+against its share of 0.6% and 1.69% in the top's grid against 1.8%, and
+flat at 1.25 times peak it is 2.05% against 3%.
 The README lists what remains open. The SRAM power figures remain estimates
 whatever the sign-off result.

@@ -8,20 +8,16 @@ partitions (`rve_engine`, three rule slots each) around a shared top
 (`rve_top`) with a 32 KB payload buffer, a candidate queue, a dispatcher, a
 verdict collector and an AHB-Lite register port, 25 SRAM macros in all.
 
-![The top level as routed: four mirrored engines around the payload-buffer spine](doc/images/rve_top.png)
+![The top level as routed: four mirrored engines around the payload-buffer spine, the south pins at the foot of the channel between the south engines](doc/images/rve_top.png)
 
-This is release 1.1, commit 753e0bb. One `make signoff` with `--release`
+This is release 1.2, commit 2c3bd97. One `make signoff` with `--release`
 from a clean clone of that commit, with `build/` a link to an empty cache
 folder, rebuilt both levels from the RTL to GDS, ran the crosstalk stage and
-gave **SIGNOFF PASS** for `rve_engine` (run S13) and for `rve_top` (run
-S14). The project's own checks then ran on those layouts (run C5) and
-passed but for the clock balance, which missed its window by 3.4 ps at SS on
-eight registers, so the `make signoff` command as a whole ended in that
-failure. `make handoff` then collected the views for chip integration from
-those runs (H3). At the release no item was pending. The work toward
-release 1.2 since then (section Toward release 1.2) changed the flow, the
-clock tree and the views; its layouts are not released, and its open items
-stand in `signoff/pending` and in the open items below.
+gave **SIGNOFF PASS** for `rve_engine` (run S25) and for `rve_top` (run
+S26). The project's own checks then passed on those layouts (run C11), and
+the command as a whole ended with exit 0. `make handoff` then collected the
+views for chip integration from those runs (H4). At the release no item was
+pending, and `signoff/pending` does not exist.
 
 ## Releases
 
@@ -29,137 +25,121 @@ stand in `signoff/pending` and in the open items below.
 |---|---|---|---|
 | 1.0 | bf8520c | the full-size design signed off | S9, S10, checks C4, hand-off H2 |
 | 1.1 | 753e0bb | crosstalk stage in `make signoff`; routed repair with the router's crosstalk terms; double spacing on resets, scan enables, verdict streams and clocks; a port strip at the top with every port buffer at its pin, clock pins buffered and the resets repeated; no early derate in the top's ECO; flat timing and the view check on one joined SPEF | S13, S14, checks C5, hand-off H3 |
+| 1.2 | 2c3bd97 | the south entry planned with the floorplan (south pins at the foot of a 12 um channel, no port strip, AHB first loads at the channel's mouth); `scan_en` timed against each domain's own clock; limit repair on the routed wires and a late slow-edge round; clock balance, views on sign-off's extraction, slow-edge classes and the overflow count | S25, S26, checks C11, hand-off H4 |
 
-Release 1.0 stays buildable from its commit, with the commands of the
-Building and testing section and `git checkout bf8520c`.
+Releases 1.0 and 1.1 stay buildable from their commits, with the commands
+of the Building and testing section and `git checkout bf8520c` or
+`git checkout 753e0bb`.
 
 ## Targets and results
 
 Every figure below comes from that one run, which `runs/runs.rst` records
-(record `release_1_1`): S13 is its sign-off of the engine, S14 that of the
-top, X9 its crosstalk stage and C5 its `make checks CHECK_STAGE=final`, all
-at commit 753e0bb. The layouts are those of the `--record` run (S11, S12),
-whose figures `runs/signoff.csv` holds and the release run met exactly. The
-view check alone ran on the record run's layouts (V2 on the flow's
-parasitics, V3 on sign-off's), which the release rebuilt identically.
+(record `release_1_2`): S25 is its sign-off of the engine, S26 that of the
+top, X34 its crosstalk stage and C11 its `make checks CHECK_STAGE=final`,
+all at commit 2c3bd97. The layouts are those of the `--record` run (S23,
+S24), whose figures `runs/signoff.csv` holds and the release run met.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +105.8 ps | S13 | 753e0bb |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +75.1 ps | S14 | 753e0bb |
-| hold, every mode and corner, engine | >= 0 | +12.8 ps (FF) | S13 | 753e0bb |
-| hold, every mode and corner, top | >= 0 | +10.9 ps (FF) | S14 | 753e0bb |
-| flat timing across the hierarchy, both modes, one joined SPEF | >= 0 | +144 ps setup (SS), +11 ps hold (FF), +97 and +11 ps at the ports | C5 | 753e0bb |
-| router's crosstalk estimate, both modes, SS setup and FF hold | slack >= 0, no reset or block input warned | engine +31.8 ps setup, +11.0 ps hold; top +5.7 and +7.1 ps (`func`), +401.7 and +10.1 ps (`shift`); no reset or block input warned | X9 | 753e0bb |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S13, S14 | 753e0bb |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S13, S14 | 753e0bb |
-| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`) | S14 | 753e0bb |
-| static IR drop, engine | 0.6% | 0.39% (VSS), 0.38% (VDD) | S13 | 753e0bb |
-| static IR drop, top | 1.8% | 1.62% (VDD), 1.45% (VSS) | S14 | 753e0bb |
-| static IR drop, flat, 1.25 x peak | 3% | 2.12% worst (VDD at `u_engine2`) | C5 | 753e0bb |
-| power, peak workload, TT | none | 28.0 mW an engine, 169.5 mW the block (SRAMs estimated) | S13, S14 | 753e0bb |
-| clock skew at port registers | 55.5 ps | 16.9 ps engine, 41.4 ps top (SS) | S13, S14 | 753e0bb |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S13 | 753e0bb |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,796 | S14 | 753e0bb |
-| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S13, S14 | 753e0bb |
-| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned, 51% as routed | S13 | 753e0bb |
-| channel between engines | at most 12 um | 10 um | S14 | 753e0bb |
-| SLVT share | at most 28% | 0.8% engine, 2.0% top | C5 | 753e0bb |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S13, S14 | 753e0bb |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S13, S14 | 753e0bb |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S13, S14 | 753e0bb |
-| partition views against flat timing | within 5 ps at every boundary pin | missed: within 5 ps on the extraction that wrote them except hold through `vrd_ready` (-8.1 ps, four engine pins) and `vd_ready` (-7.3 ps), SS; up to 11 ps (engine) and 18 ps (top) off on sign-off's extraction | V2, V3 | bcad107 (V2), cdbd5a5 (V3) |
-| clock balance, top sinks against each engine's registers | within 56 ps | missed at SS: 8 registers 3.4 ps late against `u_engine2`; FF within | C5 | 753e0bb |
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +76.3 ps | S25 | 2c3bd97 |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +65.4 ps | S26 | 2c3bd97 |
+| hold, every mode and corner, engine | >= 0 | +12.8 ps (FF) | S25 | 2c3bd97 |
+| hold, every mode and corner, top | >= 0 | +10.8 ps (FF) | S26 | 2c3bd97 |
+| slew and capacitance, every corner | the library's limits (320 ps at SS) | no pin over at either level; worst slew 186.6 ps (engine) and 138.8 ps (top) at SS | S25, S26 | 2c3bd97 |
+| south nets, routed | none round an engine, slew within 4/5 of the limit | none round, slowest 97.9 ps (`scan_in[5]`) | S26 layouts, flow's final report | 2c3bd97 |
+| flat timing across the hierarchy, both modes, one joined SPEF | >= 0 | +101 ps setup (SS), +11 ps hold (FF), +74 and +11 ps at the ports | C11 | 2c3bd97 |
+| router's crosstalk estimate, both modes, SS setup and FF hold | slack >= 0, no clock, reset, scan-enable or block-input pin slow or warned | engine +22.3 ps setup, +10.7 ps hold; top +7.6 and +10.0 ps (`func`), +625.0 and +10.1 ps (`shift`); no guarded pin listed | X34 | 2c3bd97 |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S25, S26 | 2c3bd97 |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S25, S26 | 2c3bd97 |
+| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`) | S26 | 2c3bd97 |
+| static IR drop, engine | 0.6% | 0.36% (VSS), 0.35% (VDD) | S25 | 2c3bd97 |
+| static IR drop, top | 1.8% | 1.69% (VDD), 1.29% (VSS) | S26 | 2c3bd97 |
+| static IR drop, flat, 1.25 x peak | 3% | 2.05% worst (VSS at `u_engine2`) | C11 | 2c3bd97 |
+| power, peak workload, TT | none | 28.1 mW an engine, 170.2 mW the block (SRAMs estimated) | S25, S26 | 2c3bd97 |
+| clock skew at port registers | 55.5 ps | 18.1 ps engine, 22.2 ps top (SS) | S25, S26 | 2c3bd97 |
+| clock balance, top sinks against each engine's registers | within 56 ps | met at SS (top sinks 397.2 to 460.3 ps) and FF | C11 | 2c3bd97 |
+| partition views against flat timing | within 5 ps at every boundary pin | within 5 ps, worst -4.9 ps (`u_engine0/rld_wdata[53]`, SS) | C11 | 2c3bd97 |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S25 | 2c3bd97 |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,795 | S26 | 2c3bd97 |
+| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S25, S26 | 2c3bd97 |
+| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned | S25 | 2c3bd97 |
+| channel between engines | at most 12 um | 12 um | S26 | 2c3bd97 |
+| SLVT share | at most 28% | 0.8% engine, 3.8% top | C11 | 2c3bd97 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S25, S26 | 2c3bd97 |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S25, S26 | 2c3bd97 |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S25, S26 | 2c3bd97 |
 
-Closed: every row above but the last two. Open: the partition views and the
-clock balance, both missed and listed in `signoff/pending` and below.
+Closed: every row above. The items that stay open without a failed check
+are listed below.
 
-The head of the repository, commit e070313 (layouts of bb646bf), is not a
-release. Its figures, each from one run named in `runs/runs.rst`:
-
-| target | limit | measured at the head | run | commit |
-|---|---|---|---|---|
-| core clock, `func`, SS, engine | setup slack >= 0 | +76.2 ps | S18 | e070313 |
-| core clock, `func`, SS, top | setup slack >= 0 | +67.6 ps | S19 | e070313 |
-| hold, every mode and corner | >= 0 | +12.8 ps engine, +10.7 ps top (FF) | S18, S19 | e070313 |
-| slew, top | at most 320 ps | missed: 21 pins over at SS, worst 458.4 ps (pending) | S19 | e070313 |
-| flat timing, one joined SPEF | >= 0 | +101 ps setup (SS), +11 ps hold (FF) | C8 | e070313 |
-| static IR drop, top's grid, peak | 1.8% | 1.68% (VDD) | C8 | e070313 |
-| static IR drop, flat, 1.25 x peak | 3% | 2.09% (VDD at `u_engine2`) | C8 | e070313 |
-| clock balance against each engine | within 56 ps | 19.7 ps to spare at SS, 39.9 ps at FF | C7, C8 | e070313 |
-| partition views against flat timing | within 5 ps at every boundary pin | within 5 ps, worst -4.3 ps (engine, SS) | V5, C8 | e070313 |
-| crosstalk estimate, `func` | slack >= 0, no guarded pin slow | setup +22.3 / +6.6 ps, hold +10.7 / +9.4 ps (engine / top); the top keeps 1 reset net, 28 scan-enable and 9 engine-input pins (pending) | X19, X25 | bb646bf |
-
-Closed at the head: every row but the slew limit and the crosstalk pins
-of the top, which stand in `signoff/pending`. Pictures of the head's
-layouts: `doc/images/rve_top_head.png`, `rve_engine_head.png` and
-`rve_top_channel.png` (`make pictures-head picture-channel`).
+![The channel between the south engines, which every south net climbs](doc/images/rve_top_channel.png)
 
 ## Open items
 
-Each item below was seen in a run or found by reading. The first is a
-failed sign-off check on the unreleased layouts at the head of the
-repository; release 1.1's own runs have none.
+Each item below was seen in a run or found by reading. None is a failed
+sign-off check of release 1.2.
 
 | item | figure or state | source |
 |---|---|---|
-| Top's slew limit on the layouts of bb646bf | sign-off's electrical check fails at the top: 22 pins over the 320 ps limit on the layouts of b082637 (S16, worst `load_slew11712/A` 479.9 ps at SS), on AHB write-data nets whose buffers stand in the port strip under the south engines and whose wires go round them through the channel (326 um of wire for 100 um apart). The routed repair leaves them, and buffers halfway on the routed wires could not be placed in the full channel (X27 to X30). Listed in `signoff/pending`; the fix needs room in that channel or those pins at its foot | S16, S17, `runs/runs.rst`, record `slow_edges` |
-| Crosstalk at the top | the crosstalk stage reads +6.6 ps setup and +9.4 ps hold with the coupling terms (X25), but one reset net inside the top's tree (`net10091`) can be moved by 0.66 of the supply, and 28 scan-enable pins (worst `max_length11675/A`, 119.9 ps at FF, behind `test_mode`'s run from its pin) and 9 engine inputs (worst 82.4 ps) keep slow edges; listed in `signoff/pending`. The engine's slow-edge lists are empty (X19). Couplings between a top wire and an engine wire below it do not arise: no top wire lies over an engine on M6 or M7 (X15) | X19, X25, X15, `runs/runs.rst`, records `crosstalk_1_2`, `slow_edges`, `top_over_engines` |
-| Partition views | on the layouts of cc70522 the views agree with flat timing on sign-off's parasitics within 5 ps at every boundary pin of both levels at SS and FF (V4), and `make check-views` is in `make checks`. On the layouts of b082637 the flow-stage check read one engine pin at -5.0 ps (`u_engine1/rld_wdata[53]` setup at SS, pessimistic); on those of bb646bf, with the same engine, it passes at both levels and corners (V5: worst -4.3 ps, engine SS). The check on sign-off's own runs of bb646bf (C7) is in `runs/runs.rst` | V4, V5, C7, `runs/runs.rst`, records `view_boundary`, `release_1_2_work` |
-| Top global route | the second global route, which detailed routing starts from, has no gcell edge short of tracks at either level; the top's first global route ends with 2 short edges at the mouth of the pin channel between payload banks 2 and 3, counted and left to the repair's second route | X19, X25, `runs/runs.rst`, record `route_overflow` |
-| DRC coverage | the kit's deck runs on a sample of windows. With further `--seed` draws on the same layouts, 125 of the engine's 240 windows (113 of the 127 that hold logic) and 1,330 of the top's 1,617 (347 of 361) were checked, with no violation in any, apart from the markers of rules that stock blocks break | `runs/runs.rst`, record `drc_windows` |
-| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S9, S10 notes |
-| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S9, S10 notes, hand-off power table |
-| Size | about 132,300 cells as synthesized (4 x 28,885 + 16,796), against about 113,000 estimated; each level stays within its ceiling | S13, S14 size |
-| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S14 mutants, design review section Mutants |
+| DRC coverage | the kit's deck runs on a sample of windows. On release 1.0's layouts, further `--seed` draws checked 125 of the engine's 240 windows and 1,330 of the top's 1,617, with no violation apart from the markers of rules that stock blocks break; release 1.2 was checked on the default sample only | S25, S26, `runs/runs.rst`, record `drc_windows` |
+| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S25, S26 notes |
+| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S25, S26 notes, hand-off power table |
+| Size | about 132,335 cells as synthesized (4 x 28,885 + 16,795), against about 113,000 estimated; each level stays within its ceiling | S25, S26 size |
+| Views margin | the views agree with flat timing within 5 ps at every boundary pin, but the engine's rule-load write data reads up to 4.9 ps pessimistic at SS (`u_engine0/rld_wdata[53]`), close to the bound | C11 |
+| Crosstalk margin | with the router's coupling terms on, the top keeps +7.6 ps of setup and +10.0 ps of hold, and 117 data pins keep slow edges (worst 114.2 ps at FF); the guarded classes are empty | X34 |
+| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S26 mutants, design review section Mutants |
 | Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
 | Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
 
-## Toward release 1.2
+## Release 1.2
 
-Release 1.2 is not made. Its aim is one `make signoff` that passes whole,
-the project's checks included, with views that agree with sign-off. The RTL
-is that of release 1.0; every change is in the flow, the clock tree and the
-views (records `clock_balance`, `extraction`, `view_boundary`,
-`route_overflow`, `top_over_engines`, `crosstalk_1_2`, `slow_edges` and
-`release_1_2_work` in `runs/runs.rst`):
+Release 1.2 is commit 2c3bd97, built and judged as the Building and testing
+section gives it. The RTL is that of release 1.0; every change is in the
+floorplan, the constraints, the flow and the views (records
+`clock_balance`, `extraction`, `view_boundary`, `route_overflow`,
+`top_over_engines`, `crosstalk_1_2`, `slow_edges`, `south_entry` and
+`release_1_2` in `runs/runs.rst`).
+
+What changed:
+- The south entry is planned as part of the floorplan (specification,
+  section South entry). Every south port stands at the foot of the channel
+  between the south engines on M3, M5 or M7, the channel is 12 um wide
+  with 4 um edge margins, its rows stop 0.54 um from the engines and hold
+  only buffers, the port strip under the engines is gone, the crossbar
+  zones end at the engines' port edges, and the AHB ports' first loads
+  stand at the channel's mouth. The top's 21 pins over the 320 ps slew
+  limit (S19, worst 458.4 ps) fell to none; the slowest south edge is
+  97.9 ps routed (X32).
+- `scan_en` is timed into each clock domain against that domain's own
+  clock, so the `hclk` registers' budget no longer moves with `clk`'s
+  latency (+145.0 ps under the old bound, +2,887.6 ps now, on the same
+  path and layout).
+- The ECO stage mends slew and load on the extracted routed wires before
+  its timing repair, and mends once more the top's guarded pins that the
+  crosstalk estimate still finds slow after it. The final report counts
+  each level's pins over the library's slew and capacitance limits, and
+  the top's route and final stages write a table of every south net.
 - The clock tree stage buffers small gated clock nets before the tree is
-  built, so that the builder balances them: the pass gates' registers,
-  43 ps late at release 1.1, lie within the window (C6, on the layouts of
-  cc70522).
-- The final layouts are extracted with OpenROAD as sign-off extracts them
-  (the engine's SPEF equals sign-off's line for line), and the views, the
-  final report and the flow-stage checks read that SPEF; the views time
-  each gate input on its own, as sign-off does. The views then agree with
-  flat timing within 5 ps at every boundary pin at SS and FF (V4), and
-  `make check-views` is part of `make checks`.
+  built, so that the builder balances them (C6).
+- The final layouts are extracted with OpenROAD as sign-off extracts them,
+  the views time each gate input on its own, and `make check-views` is part
+  of `make checks` (V4, V5).
 - The crosstalk stage lists the slow-edge pins by class and fails on any
-  clock, reset, scan-enable or macro-input pin that the pending list does
-  not hold (`make crosstalk-bad-edges` shows it failing). A slow-edge step
-  empties the engine's lists on its global routes (X17, X19) and cuts the
-  top's on its routed wires (X25).
-- The route stage counts the gcell edges short of tracks after each global
-  route and stops on any after the second.
-- `make wire-over-engines` measures the top's wire over the engines: none
-  on M6 or M7 (X15).
+  clock, reset, scan-enable or macro-input pin (`make crosstalk-bad-edges`
+  shows it failing). The route stage counts the gcell edges short of
+  tracks after each global route and stops on any after the second.
+  `make wire-over-engines` measures the top's wire over the engines.
 
-The engine of b082637, which the later commits leave as it was, was signed
-off: SIGNOFF PASS, setup +76.2 ps and hold +12.8 ps (S15). The top of
-b082637 failed sign-off's electrical check with 22 pins over the 320 ps
-slew limit (S16). The top of bb646bf, with the routed slow-edge step,
-passed every sign-off check but that slew item, now pending, with setup
-+67.6 ps and hold +10.7 ps (S17, 21 pins over at SS, worst 458.4 ps).
-One `make signoff --record` on these layouts then ended with exit 0: SIGNOFF PASS for the engine (S18) and SIGNOFF OPEN for the top (S19, open only on that item, so not signed off), and every project check passed (C8); `runs/signoff.csv` holds its figures. On those layouts the views agree with flat timing within
-5 ps at every boundary pin (V5), the clock balance passes with 19.7 ps to
-spare at SS and 39.9 ps at FF, and flat timing reads +101 ps of setup and
-+11 ps of hold (C7, flow stage). The crosstalk stage on bb646bf's layouts: engine +22.3 ps setup
-and +10.7 ps hold with the coupling terms (X19), top +6.6 and +9.4 ps
-(X25), both above release 1.1's +5.7 and +7.1 ps at the top and below its
-+31.8 and +11.0 ps in the engine. What blocks the release: the top's slew
-limit on the AHB write-data nets that climb the channel between the south
-engines, and the crosstalk rows of `signoff/pending`. The release run of
-the Building and testing section has not been made for 1.2: with an item
-open, `--release` fails by design.
+Figures against release 1.1 (S13, S14, X9), from the release run: engine setup
++105.8 to +76.3 ps and hold +12.8 ps at both; top setup +75.1 to +65.4 ps
+and hold +10.9 to +10.8 ps; the top's crosstalk setup and hold with the
+coupling terms +5.7 to +7.6 ps and +7.1 to +10.0 ps, the engine's +31.8
+to +22.3 ps and +11.0 to +10.7 ps; the top's clock skew at its port
+registers 41.4 to 22.2 ps at SS; the top's grid drop 1.62% to 1.69% and
+the flat drop 2.12% to 2.05%; the top's cells 4,075.3 to 4,344.7 um² and
+its wire 654,520 to 681,210 um; the block's power 169.5 to 170.2 mW. The
+views agree with flat timing at every boundary pin, and the clock balance
+is met, where release 1.1 missed both.
 
 ## Release 1.1
 
@@ -259,7 +239,7 @@ floorplan holds its core at the frozen width:
 | level | die | core | utilization |
 |---|---|---|---|
 | `rve_engine` | 232.146 x 93.96 um (21,812 um²) | 229.986 x 91.8 um (21,113 um²) | 48.1% floorplanned, 51% as routed, cells and macros |
-| `rve_top` | 484.272 x 322.92 um (156,381 um²) | rows of the spine 482.112 x 120.96 um (58,316 um²), with the port strip's rows since release 1.1 | cells and macros 67% of the die as routed |
+| `rve_top` | 484.272 x 322.92 um (156,381 um²) | rows of the spine 482.112 x 120.96 um (58,316 um²) at the freeze; since release 1.2 the spine is 127 um tall and the channel between the south engines has rows too | cells and macros 67% of the die as routed |
 
 ## Building and testing
 
@@ -279,20 +259,20 @@ and `make picture-channel` draws the channel between the south engines.
 The release, which the table above reports, was made from a clean clone of
 its commit as
 
-    git clone REPOSITORY rve && cd rve && git checkout 753e0bb
+    git clone REPOSITORY rve && cd rve && git checkout 2c3bd97
     ln -s /path/to/an/empty/cache/folder build
-    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+    make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
     make handoff
 
+`SIGNOFF_JOBS` only sets how many sign-off checks run side by side.
 Under `--release` the sign-off fails on any open item and compares its main
 figures with `runs/signoff.csv`. That file is written by the same command
-with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (S11 and
-S12, in the working folder at cdbd5a5; release 1.0's at ade7f7e). Release
-1.0 is rebuilt the same way with `git checkout bf8520c`. `make signoff`
-runs `make checks` last and stops at the first check that fails; at
-release 1.1 that is the clock balance, so the latency and five-slot checks
-after it were run by hand in the same clone (`make check-latency
-check-slots CHECK_STAGE=final`).
+with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (S23 and
+S24, in the working folder at f4df95c; release 1.1's at cdbd5a5 and 1.0's
+at ade7f7e). Releases 1.0 and 1.1 are rebuilt the same way with
+`git checkout bf8520c` or `753e0bb`. `make signoff` runs `make checks`
+last and stops at the first check that fails; at release 1.2 none
+failed.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts,
