@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed by working concrete cases through it and recomputing
 its budgets (R1 to R8), and the revised plan was reviewed again in the same
-way (S1 to S6). T1 is a later change to the verdict stream. Each row gives the
+way (S1 to S6). T1 is a later change to the verdict stream, and R9 to R11
+review the plan of release 1.3, which takes engines out of service. Each row gives the
 failing case, its severity, the fix now in the RTL and the specification or
 the reason for none, and the testbench run or check that covers it. Runs are
 named by their ``test`` argument, and every run named here is in the bench
@@ -209,6 +210,49 @@ delays of S6 are entered in the integration notes.
        ``vd_data`` hold while ``vd_ready`` is low and that every verdict
        matches the model in content and order. The lane probe checks that
        the uncontended latency did not change.
+   * - R9
+     - An OFF verdict needs a new code on the verdict path. The retire
+       register's code bits 29 and 30 have held 0 since release 1.0, so a
+       synthesis that saw them as constants would have left the collector's
+       select without their retire terms, and a patch of the dispatcher
+       alone would then send OFF as code 4, STALE.
+     - high
+     - OFF is code 6, so only bit 30 gains a retire term (bit 31 already
+       carries STALE). Synthesis keeps every register, and the release
+       netlist was read: the collector's bit-30 select (one AO221) already
+       takes the retire register's bit 30 with the retire grant, and it feeds
+       ``vd_data[30]``, ``skid_data[30]`` and the code compare of the
+       ``STALE`` and ``UNDECIDED`` counters. The patch therefore changes the
+       dispatcher's side only, and the collector's netlist stays as it is.
+     - ``ahb,off_checks`` and ``match,off_engines`` (every OFF verdict
+       checked for code 6 and offset 0, counters checked not to count it),
+       and the project's equivalence proof of the ECO's netlist against the
+       patched RTL, which fails on a copy whose bit 30 lost the OFF term
+   * - R10
+     - A core reset in mid-reload clears ``ENGINE_OFF``. Software that polls
+       only the busy bit and then commits reloads a rule while the engine is
+       back in service, and the commit that the reset cut leaves its rule
+       undefined.
+     - high
+     - The procedure in the interface specification reads the bit on every
+       poll and once after the last commit, and restarts the reload when
+       the bit reads 0.
+     - ``core_reset,off_reload`` (a core reset between two commits of a
+       reload; the procedure sees the bit cleared and reloads again, and
+       the run fails on release 1.2's RTL)
+   * - R11
+     - A packet whose only candidate, marked ``last``, goes to an engine that
+       is off never has its last candidate taken if an OFF retire is not
+       counted as checks 3 and 4 count it, and its slot stays in use. After
+       16 such packets ``pf_beat_ready`` stays low for good.
+     - high
+     - An OFF retire counts as answered, and an OFF retire of a ``last``
+       candidate marks the packet's last candidate taken, so the slot is
+       freed.
+     - ``ahb,off_checks`` (packets whose only candidate, marked ``last``,
+       goes to an engine that is off, followed by more than 16 packets; it
+       catches a copy in which an OFF retire does not mark the last
+       candidate taken)
 
 Lane probe
 ==========

@@ -269,14 +269,23 @@ The dispatcher checks the candidate at the head of each ring, in this order.
 4. A candidate whose start is at or past the packet length is retired with a
    NO_MATCH verdict, offset 0. The rule is not fetched, so this holds even
    for a rule whose valid bit is clear.
-5. Any other candidate goes into a pass on its engine.
+5. From release 1.3, a candidate whose engine is out of service (its bit of
+   ``ENGINE_OFF`` is set) is retired with an OFF verdict, offset 0.
+6. Any other candidate goes into a pass on its engine.
 
 A slot is freed once its packet's ``last`` candidate has been retired or put
 into a pass and every candidate of the packet has been answered. A candidate
-is answered when the dispatcher retires it (checks 2 to 4), or, if it ran in
+is answered when the dispatcher retires it (checks 2 to 5), or, if it ran in
 a pass, when its verdict is taken into the ``vd`` output register or the skid
 register behind it. A slot can therefore be freed while the last verdict of
 its packet still waits on ``vd_*``.
+
+The ``ENGINE_OFF`` bit is read only at check 5. A candidate that is already
+in a pass, one that is being formed or one that waits for the engine, stays
+in it and runs, so every candidate still gets exactly one verdict. While the
+bit is set no candidate joins a pass of that engine. An OFF retire uses the
+dispatcher's retire register like checks 2 and 4, so a candidate waits at
+check 5 while that register is full.
 
 Verdicts
 ========
@@ -326,8 +335,12 @@ Verdicts
    * - 5
      - NO_RULE
      - the rule word's valid bit is clear
+   * - 6
+     - OFF
+     - release 1.3: the candidate's engine was out of service at its
+       ring-head check
 
-Codes 3, 6 and 7 are never sent. Unless a core reset intervenes, every
+Codes 3 and 7 are never sent, and release 1.2 never sends code 6. Unless a core reset intervenes, every
 candidate with a length above zero gets exactly one verdict, and a stale
 candidate gets one whatever its length.
 
@@ -337,8 +350,8 @@ windows end at the same offset leave in the order in which they were
 transferred. A verdict is formed once the group (four aligned bytes) that holds
 its window's last byte has passed the state update, so verdicts whose windows
 end in one group leave on consecutive cycles. Between engines, and between the
-engines and the dispatcher's own verdicts (STALE and the NO_MATCH of a window
-past the end), the order is free. The collector serves its five sources in
+engines and the dispatcher's own verdicts (STALE, the NO_MATCH of a window
+past the end and OFF), the order is free. The collector serves its five sources in
 rotation and skips idle ones. Any order not stated here is free.
 
 Latency
@@ -563,6 +576,11 @@ that gets one has no effect.
      - ``LAT_MAX``
      - R
      - [4:0] largest uncontended verdict latency since clear or core reset
+   * - 0x054
+     - ``ENGINE_OFF``
+     - RW
+     - release 1.3: [3:0] bit ``e`` takes engine ``e`` out of service;
+       [7:4] read-only, bit ``4 + e`` is 1 while engine ``e`` has work
    * - 0x100 + 16e, e = 0 to 3
      - ``PASSES[e]``
      - R
@@ -603,8 +621,17 @@ that gets one has no effect.
 Unused bits read 0 and writes to them are ignored. A read of a write-only
 register returns 0 with OKAY. The counters are 32 bits wide, wrap, and are
 cleared by a core reset and by ``CONTROL[0]``. ``VERDICTS`` and ``MATCHES``
-count only verdicts that an engine produced, not the dispatcher's STALE and
-NO_MATCH verdicts.
+count only verdicts that an engine produced, not the dispatcher's STALE,
+NO_MATCH and OFF verdicts. ``STALE`` and ``UNDECIDED`` count only their own
+code, and ``LAT_MAX`` and ``PASSES`` take no part in an OFF retire.
+
+``ENGINE_OFF`` is cleared by a core reset and kept through a fabric reset.
+Its bit ``4 + e`` is set from the core edge at which a candidate joins a pass
+of engine ``e`` and cleared two core edges after the collector has taken into
+the ``vd`` register or its skid the verdict of every candidate sent to that
+engine. Like a counter, a read returns the register at one core edge between
+the address phase and the response, and a write takes effect at one core edge
+in the same interval. Release 1.2 answers every access to 0x054 with ERROR.
 
 .. list-table:: ERROR responses
    :header-rows: 1
@@ -624,6 +651,27 @@ NO_MATCH verdicts.
      - the rule is unchanged
    * - any access while the core domain is in reset
      - see Resets
+
+Taking an engine out of service
+-------------------------------
+
+From release 1.3 software can reload one engine's rules while the others go
+on working. Once an engine's bit is set, its candidates get OFF verdicts at
+the ring head, so the pre-filter never stalls and no packet waits on that
+engine. ``COMMIT`` and ``READBACK`` work whatever the bit, so a reload while
+the engine still has work is allowed; it is only the order against the
+engine's passes that the procedure below makes clean.
+
+1. Set bit ``e`` of ``ENGINE_OFF`` (a read, then a write with the bit set).
+2. Read ``ENGINE_OFF`` until bit ``4 + e`` reads 0.
+3. Reload the engine's rules by ``STAGE`` writes and ``COMMIT``.
+4. Read ``ENGINE_OFF`` once more, then clear bit ``e``.
+
+A core reset clears the register, and with it bit ``e``. Every read of the
+procedure, the polls and the one after the last commit, must therefore also
+see bit ``e`` still set. If one does not, a core reset has come between and
+the reload starts again from step 1, because a commit cut by the reset leaves
+its rule undefined.
 
 A rule is loaded by sixteen writes to ``STAGE`` and a write to ``COMMIT``.
 The commit writes the four 128-bit quarters of the rule in one burst, which the
@@ -669,6 +717,14 @@ Where requests meet
    * - a packet's last candidate and an earlier candidate of the same packet
        still queued for another engine
      - The slot stays in use until both are answered.
+   * - a write of ``ENGINE_OFF`` on the core edge of a ring-head decision for
+       that engine (release 1.3)
+     - The decision sees the old bit: the candidate joins a pass, or with
+       the bit set before is retired OFF. The next decision sees the new bit.
+   * - a read of ``ENGINE_OFF`` on the core edge at which the collector takes
+       the engine's last verdict (release 1.3)
+     - The read returns bit ``4 + e`` as 1. It reads 0 from the second edge
+       after that one, unless a new pass has formed.
 
 Resets
 ======
@@ -689,7 +745,8 @@ Core reset alone
 * ``pf_beat_ready`` and ``pf_cand_ready`` are already low at edge 3, so no
   input is taken while the core is in reset. ``vd_valid`` is low after
   edge 3. Every slot is then free, the rings are empty, and verdicts not yet
-  transferred are lost. Counters, ``LAT_MAX`` and ``STATUS`` are cleared.
+  transferred are lost. Counters, ``LAT_MAX``, ``STATUS`` and, from release
+  1.3, ``ENGINE_OFF`` are cleared.
 * The rule store keeps its contents, except that a rule whose commit was cut
   by the reset is undefined until it is committed again.
 * The AHB side answers every access with ERROR while it sees the core in

@@ -904,6 +904,141 @@ after the last descriptor of a pass it ignores ``dsp_ready`` until the engine's
 answer to that descriptor has come back through both registers. The engine
 takes every descriptor that arrives.
 
+Release 1.3: engines out of service
+===================================
+
+Release 1.3 lets software take one engine out of service, for example while
+it reloads that engine's 256 rules, without stalling the pre-filter. The
+interface specification gives the register ``ENGINE_OFF``, verdict code 6
+(OFF) and the procedure for software. The change is made as a functional ECO
+on release 1.2's routed top. The RTL and scripts of release 1.2 stay as they
+are, so that ``make`` still rebuilds the released database, and the RTL,
+model and testbench changes are patches in ``eco/`` that ``make`` applies to a
+copy in ``build/eco/src``. The engines are not touched.
+
+Where the logic sits
+--------------------
+
+The register's four writable bits sit in the CSR, behind one more address
+decode flop (``sel_off``), and feed the dispatcher. The dispatcher reads the
+bit of the ring in its decision stage, after the checks that retire a
+candidate as STALE, as a release or as NO_MATCH, and an OFF retire goes into
+the retire register that those checks use. Code 6 was chosen so that only
+bit 30 of the verdict word gains a retire term (bit 31 already carries
+STALE). The retire register's bit 30 has always held 0, but synthesis keeps
+every register, so the collector's bit-30 select in the release netlist
+already reads it with the retire grant. The collector's netlist therefore
+does not change.
+
+The busy bits need each engine's verdict-taken event, which today exists only
+on the collector's side, as the ``VERDICTS`` counter events
+(``count_verdict``, one flop per engine, an edge after the grant). The busy
+logic sits in the dispatcher, beside each ring's pass state. A 5-bit count per
+engine goes up in every cycle of sending a descriptor and down on each
+``count_verdict`` event, and the busy bit is the OR of that count and the
+ring's pass count. At most 3 x ``SLOTS`` + 4 candidates can be out: the
+descriptors of a next pass, the engine's 2 x ``SLOTS`` verdict queue
+positions, its port and spare registers, the collector's stream skid and the
+verdict event's own flop. That is 13 at three slots and 19 at five. An
+assertion in the dispatcher checks the bound in every bench run. A first
+plan with four bits and a bound of 2 x ``SLOTS`` + 4 failed the
+``backpressure`` run, in which 12 candidates were out at three slots, and
+wrapped at five slots.
+
+Patch estimate
+--------------
+
+The estimate was made from the RTL patch and the release layout before the
+gate-level patch was written, and raised with the count's fifth bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - logic
+     - flip-flops
+     - gates
+     - buffers
+     - notes
+   * - ``ENGINE_OFF`` bits, decode, read mux, error term (CSR)
+     - 5
+     - 21
+     - 0
+     - eight read bits into ``bridge_rdata``
+   * - outstanding counts and busy bits (dispatcher)
+     - 20
+     - 68
+     - 0
+     - four 5-bit up/down counts
+   * - OFF decision, retire code, slot accounting (dispatcher)
+     - 0
+     - 14
+     - 0
+     - ``take_off`` joins the retire, pop and slot terms
+   * - verdict bit 30 retire term (collector)
+     - 0
+     - 2
+     - 0
+     - estimated before the netlist showed the term in place
+   * - repeaters on the nets between units
+     - 0
+     - 0
+     - 11
+     - one on each net over about 120 um
+   * - total
+     - 25
+     - 105
+     - 11
+     - 141 cells
+
+The sign-off configuration of the ECO bounds the added cells to 1.5 times this
+estimate (211) and the rerouted nets to 295, 1.5 times the 196 nets that the
+patch creates or touches by this estimate (141 new nets and about 55 start
+nets: clock leaves, scan-enable and chain nets, the resets and the signals
+that gain a load).
+
+The new nets between units, with their lengths measured on release 1.2's
+final layout as the Manhattan distance between the flops at their ends, are
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - net
+     - from
+     - to
+     - length
+   * - ``engine_off[3:0]``
+     - CSR (288, 110)
+     - dispatcher decision (163, 206)
+     - 220 um
+   * - ``engine_busy[0]``, ``engine_busy[1]``
+     - dispatcher rings 0 and 1 (156 to 184, 208)
+     - CSR read data (278, 106)
+     - 195 to 225 um
+   * - ``engine_busy[2]``, ``engine_busy[3]``
+     - dispatcher rings 2 and 3 (164, 114 to 121)
+     - CSR read data (278, 106)
+     - 120 to 130 um
+   * - ``count_verdict[3:0]``, new loads
+     - collector (248 to 274, 189 to 196)
+     - dispatcher counts (156 to 184, 116 to 208)
+     - 100 to 190 um
+   * - ``take_off`` into ``retire_data[30]``
+     - dispatcher decision (163, 206)
+     - retire register bit 30 (285, 206)
+     - 121 um
+   * - ``retire_data[30]`` into the verdict select
+     - retire register bit 30 (285, 206)
+     - ``vd_data[30]`` and ``skid_data[30]`` (316 to 318, 197 to 199)
+     - 40 um
+
+Coordinates are in micrometres on the top's layout. The new flip-flops are
+scan flip-flops, stitched into the nearest core chain of the top, and they are
+clocked from an ungated leaf of the core clock tree, so the tree gains sinks
+but no cell.
+
 Risks
 =====
 
