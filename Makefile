@@ -149,3 +149,4 @@ check-slvt: $(ENGINE)/place.odb $(TOP)/place.odb
 ci: bench check-latency check-latency-bad check-slots check-slots-bad place check-stage-guard equivalence-engine early check-floorplan check-bumps check-slvt
 include checks/checks.mk
 include flow/backend.mk
+include eco/source.mk
