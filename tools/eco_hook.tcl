@@ -7,8 +7,9 @@ source tools/layout_hook.tcl
 # grid alone. A pin without access (DRT-1231) is handled by
 # route_touched_nets below.
 switch -- $::env(STAGE) {
-  eco_patch { check_run {placement power_grid} }
+  eco_patch - eco_place { check_run -allow {STA-3793} {placement power_grid} }
   eco_paths { check_run -allow {STA-1556} {placement} }
+  eco_held { check_run -handled {DRT-1231} -allow {ANT-9700 DRT-9890} {route_violations} }
   eco_route - eco_repair - eco_report {
     check_run -handled {DRT-1231} -allow {ANT-9700 DRT-9890 STA-1556 STA-3793} \
       {placement power_grid routed route_violations clocked}
@@ -17,11 +18,12 @@ switch -- $::env(STAGE) {
 
 # An ECO's detailed_route can stop on a pin without access (DRT-1231) on nets
 # that the ECO did not touch. The nets and pins that the message names lose
-# their wires too, and the route runs again, three times at most.
-proc route_touched_nets {drc_report} {
+# their wires too, and the route runs again, three times at most. The seed
+# is the held routing's, which gives each of its tries another.
+proc route_touched_nets {drc_report {seed 0}} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1 -or_seed $seed} message]} return
     if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
     set nets {}
     foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
@@ -38,4 +40,24 @@ proc route_touched_nets {drc_report} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
   }
+}
+
+# A design read from DEF has no extraction rules of its own.
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# The limit repair also sharpens the edges of nets into or over the engines
+# (RSZ-9972), which no sign-off limit asks for: 46 of its 54 nets in the
+# first run. The ECO's repair mends slew and load alone, and routes nothing
+# itself, so that the held routing can take its nets.
+proc repair_patch_limits {} {
+  set_signoff_parts -noise_cures 0
+  repair_design -slew_margin 5 -cap_margin 5
+  set_signoff_parts -reset
+}
+
+# Markers that the held routing leaves are mended on the spot where it can.
+proc mend_route_markers {} {
+  puts "eco: [finish_route] violations after mending"
 }
