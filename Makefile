@@ -89,6 +89,26 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(ENGINE)/rve_engine_SS.lib
 	mkdir -p $(TOP)
 	$(SYNTHESIZE) rve_top $(TOP) constraints/rve_top.func.sdc $(TOP_VT) $(TOP_RTL) \
 	  -macro rve_engine $(ENGINE)/rve_engine_SS.lib > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; exit 1)
+
+# Release 1.3 ECO
+# The patched RTL copy is synthesised as the top is, for the ECO's
+# equivalence reference. Its file list is read when a recipe runs, because
+# the copy may be made by the same make call.
+TOP_ECO = build/rve_top_eco
+ECO_DESIGN ?= build/eco/src/design.json
+ECO_RTL = $(call design_files,$(ECO_DESIGN))
+
+.PHONY: eco-synth
+eco-synth: $(TOP_ECO)/synth.v
+
+$(TOP_ECO)/synth.stamp: $(ECO_DESIGN) $(ENGINE)/rve_engine_SS.lib FORCE
+	@$(STAMP) $@ tools/synth.tcl $(ECO_RTL) $(TOP_SDC) $(ENGINE)/rve_engine_SS.lib -- $(TOP_VT)
+$(TOP_ECO)/synth.v: $(TOP_ECO)/synth.stamp $(ENGINE)/rve_engine_SS.lib
+	mkdir -p $(TOP_ECO)
+	$(SYNTHESIZE) rve_top $(TOP_ECO)/synth constraints/rve_top.func.sdc $(TOP_VT) $(ECO_RTL) \
+	  -macro rve_engine $(ENGINE)/rve_engine_SS.lib > $(TOP_ECO)/synth.log 2>&1 || (tail -20 $(TOP_ECO)/synth.log; exit 1)
+	mv $(TOP_ECO)/synth/synth.v $@
+
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v $(ENGINE_VIEWS)
 	$(TOP_ENV) STAGE=floorplan $(LAYOUT) flow/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
 $(TOP)/place.odb: $(TOP)/place.stamp $(TOP)/floorplan.odb
@@ -150,3 +170,4 @@ ci: bench check-latency check-latency-bad check-slots check-slots-bad place chec
 include checks/checks.mk
 include flow/backend.mk
 include eco/source.mk
+include flow/eco_top.mk

@@ -10,6 +10,13 @@ SIMULATE ?= tools/simulate.sh
 CHECKS = build/checks/$(CHECK_STAGE)
 CHECK_THREADS ?= 4
 
+# The ECO's top is checked by a subset of the same targets on its own
+# sign-off run (checks-eco), with the engine's run and views of release 1.2.
+ECO_OUT ?= build/signoff/rve_top_eco
+ECO_CHECKS ?= build/checks/eco
+ECO_CHECK_LIST = check-equivalence-eco check-equivalence-eco-bad check-scan \
+  check-flat-timing check-ir check-crosstalk-eco check-views check-clock-balance
+
 ifeq ($(CHECK_STAGE),final)
 ENGINE_NETLIST = $(ENGINE_OUT)/layout/final.v
 TOP_NETLIST = $(TOP_OUT)/layout/final.v
@@ -28,8 +35,9 @@ endif
   check-ir check-ir-bad check-clock-balance check-clock-balance-bad check-latency check-latency-bad \
   check-slots check-slots-bad
 
-checks: check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
+RELEASE_CHECKS = check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
   check-slots check-views
+checks: $(if $(filter $(ECO_OUT),$(TOP_OUT)),$(ECO_CHECK_LIST),$(RELEASE_CHECKS))
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
   check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad crosstalk-bad-edges check-views-bad
 
@@ -237,10 +245,12 @@ check-flat-timing-bad: $(ENGINE_NETLIST) $(TOP_NETLIST) $(JOINED_SPEF)
 IR_SUPPLY = 0.7
 IR_INPUTS = $(foreach level,$(ENGINE_OUT) $(TOP_OUT),$(level)/ir/VDD.voltage.csv $(level)/ir/VSS.voltage.csv)
 
+IR_MAPS ?= build/checks/final/ir
+
 check-ir: $(IR_INPUTS) $(TOP_OUT)/layout/final.def
-	mkdir -p build/checks/final/ir
+	mkdir -p $(IR_MAPS)
 	python3 checks/ir_budget.py --engine-ir $(ENGINE_OUT)/ir --top-ir $(TOP_OUT)/ir --supply $(IR_SUPPLY) \
-	  --top-def $(TOP_OUT)/layout/final.def --engine-lef $(ENGINE)/rve_engine.lef --maps build/checks/final/ir
+	  --top-def $(TOP_OUT)/layout/final.def --engine-lef $(ENGINE)/rve_engine.lef --maps $(IR_MAPS)
 
 check-ir-bad:
 	! python3 checks/ir_budget.py --engine-ir tests/cases/ir/engine --top-ir tests/cases/ir/top --supply $(IR_SUPPLY) \
@@ -341,10 +351,11 @@ $(VIEWS)/engine_view_%.tsv: $(TOP_NETLIST) checks/view_timing.tcl FORCE
 $(VIEWS)/top_view_%.tsv: checks/view_timing.tcl FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	TOP_VIEW=$(TOP)/rve_top_$*.lib TOP_TABLE=$@ $(call view_session,top_view,$*,$(@:.tsv=.log))
+	TOP_VIEW=$(TOP_VIEW_DIR)/rve_top_$*.lib TOP_TABLE=$@ $(call view_session,top_view,$*,$(@:.tsv=.log))
 
 # The top's own views are written from its routed database first.
-check-views: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) $(foreach corner,$(VIEW_CORNERS),$(TOP)/rve_top_$(corner).lib)
+TOP_VIEW_DIR ?= $(TOP)
+check-views: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/rve_top_$(corner).lib)
 	-$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(VIEW_TABLES)
 	status=0; for corner in $(VIEW_CORNERS); do \
 	  python3 checks/view_compare.py --name "rve_engine $$corner" --tolerance $(VIEW_TOLERANCE_PS) \
@@ -368,3 +379,62 @@ check-views-bad: $(ENGINE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF)
 	cat $(VIEWS)/bad/summary.txt
 	grep -q '^FAIL rve_engine FF: [1-9][0-9]* pins over' $(VIEWS)/bad/summary.txt
 	@echo "check-views-bad: the late clock-to-output arcs were caught"
+
+# Release 1.3 ECO
+# The RTL-only checks are those of release 1.2 and are not repeated.
+
+.PHONY: checks-eco check-equivalence-eco check-equivalence-release check-equivalence-eco-bad check-crosstalk-eco
+
+checks-eco:
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final TOP_OUT=$(ECO_OUT) CHECKS=$(ECO_CHECKS) \
+	  TOP_VIEW_DIR=$(TOP_ECO) IR_MAPS=$(ECO_CHECKS)/ir
+
+# Equivalence of the top
+# The netlist is proved against the patched RTL with the engines compared at
+# their pins. A copy in which the engine's bit gates take_pass with the
+# wrong sense must fail the proof with a difference found: only that exit
+# counts as the expected failure, since no answer is no proof either way.
+# Release 1.2's netlist, or a copy that loses the OFF code, ends without an
+# answer, because each difference lies behind an AHB write through the
+# synchronizers, deeper than the search goes.
+RELEASE_NETLIST = $(TOP)/final.v
+
+# $(1) is the netlist, $(2) the synthesis stages, $(3) the folder and $(4) the RTL
+prove_top = $(EQUIVALENCE_TOP_RUN) $(1) $(2) $(3) $(4) > $(3).log 2>&1
+
+check-equivalence-eco: $(TOP_NETLIST) $(TOP_ECO)/synth.v
+	mkdir -p $(CHECKS)
+	$(call prove_top,$(TOP_NETLIST),$(TOP_ECO)/synth/stages,$(CHECKS)/equivalence,$(ECO_RTL)) \
+	  || { tail -5 $(CHECKS)/equivalence.log; exit 1; }
+	tail -2 $(CHECKS)/equivalence.log
+
+check-equivalence-release: $(RELEASE_NETLIST) $(TOP)/synth.v
+	mkdir -p $(CHECKS)
+	$(call prove_top,$(RELEASE_NETLIST),$(TOP)/stages,$(CHECKS)/equivalence_release,$(TOP_RTL)) \
+	  || { tail -5 $(CHECKS)/equivalence_release.log; exit 1; }
+	tail -2 $(CHECKS)/equivalence_release.log
+
+check-equivalence-eco-bad: $(TOP_NETLIST) $(TOP_ECO)/synth.v
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/eco_netlist_pass_gate.sed $(TOP_NETLIST) > $(CHECKS)/equivalence_bad.v
+	! cmp -s $(TOP_NETLIST) $(CHECKS)/equivalence_bad.v
+	$(call prove_top,$(CHECKS)/equivalence_bad.v,$(TOP_ECO)/synth/stages,$(CHECKS)/equivalence_bad,$(ECO_RTL)); \
+	  status=$$?; tail -2 $(CHECKS)/equivalence_bad.log; test $$status -eq 1
+	@echo "check-equivalence-eco-bad: a netlist with the pass gate inverted was told apart from the patched RTL"
+
+# Crosstalk
+# The crosstalk stage of the top, run on the ECO's routed database. It reads
+# final.odb of its build folder and writes library copies there, so it gets
+# a folder of its own that links the database.
+ECO_DATABASE ?= $(TOP_ECO)/final.odb
+CROSSTALK_ECO = $(CHECKS)
+CROSSTALK_ECO_ENV = LEVEL=rve_top BUILD_DIR=$(CHECKS)/crosstalk/database FLOW_THREADS=$(THREADS) \
+  ENGINE_LEF=$(ENGINE)/rve_engine.lef ENGINE_LIB=$(ENGINE)/rve_engine_SS.lib
+
+check-crosstalk-eco: $(CHECKS)/crosstalk/summary.txt
+
+$(CHECKS)/crosstalk/summary.txt: $(TOP_ECO)/final.def $(ENGINE_VIEWS) FORCE
+	test -f $(ECO_DATABASE) || { echo "$(ECO_DATABASE) is missing"; exit 1; }
+	mkdir -p $(CHECKS)/crosstalk/database
+	ln -sfn $(abspath $(ECO_DATABASE)) $(CHECKS)/crosstalk/database/final.odb
+	$(call crosstalk_stage,CROSSTALK_ECO,rve_top_eco)

@@ -155,19 +155,27 @@ crosstalk-bad-edges: $(ENGINE)/crosstalk/summary.txt
 	grep 'cannot read' build/crosstalk_bad_edges/summary.txt
 
 # Sign-off, one whole run at a time: the engine, then the top, then the
-# project's own checks on both routed levels. SIGNOFF_FLAGS can add --record.
+# ECO's top, then the project's own checks on release 1.2's routed levels
+# and on the ECO's. SIGNOFF_FLAGS can add --record.
 signoff:
 	$(MAKE) crosstalk-engine
 	$(MAKE) signoff-engine
 	$(MAKE) crosstalk-top
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) checks-eco
 
 signoff-engine: $(ENGINE)/final.gds
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rve_engine.toml --out build/signoff/rve_engine
 
 signoff-top: $(TOP)/final.gds
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rve_top.toml --out build/signoff/rve_top
+
+# The ECO's frozen check starts from release 1.2's routed top.
+.PHONY: signoff-eco
+signoff-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/synth.v $(TOP)/final.def
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rve_top_eco.toml --out $(ECO_OUT)
 
 slack-engine: $(ENGINE)/final.def
 	signoff run -j $(SIGNOFF_JOBS) signoff/rve_engine.toml --only slack,electrical --out build/signoff/rve_engine.slack
@@ -206,15 +214,27 @@ doc/images/rve_top.png: $(TOP)/final.def $(ENGINE)/rve_engine.lef flow/picture.t
 # Everything comes from the whole sign-off runs of both levels (ENGINE_OUT,
 # TOP_OUT) and from the files that they judged. Those files must be as the
 # runs saw them, and the sub-make is told never to rebuild them.
+# HANDOFF_TOP is the build folder of the top that is handed off.
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_JOBS ?= 4
-SIGNED_OFF = $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE_VIEWS) $(TOP)/final.def $(TOP)/final.gds
+HANDOFF_TOP ?= $(TOP)
+SIGNED_OFF = $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE_VIEWS) $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.gds
 TOP_VIEWS = $(TOP)/rve_top.lef $(TOP)/rve_top_SS.lib $(TOP)/rve_top_TT.lib $(TOP)/rve_top_FF.lib
+HANDOFF_TOP_VIEWS = $(patsubst $(TOP)/%,$(HANDOFF_TOP)/%,$(TOP_VIEWS))
 
-.PHONY: handoff handoff-files handoff-sdc handoff-sdc-bad
+.PHONY: handoff handoff-level handoff-files handoff-sdc handoff-sdc-bad
+
+# Release 1.2's top is handed off in build/handoff as before, and release
+# 1.3's, the ECO's top with the same engines, in build/handoff_eco.
+ECO_HANDOFF = build/handoff_eco
 
 handoff:
+	$(MAKE) --no-print-directory handoff-level
+	$(MAKE) --no-print-directory handoff-level HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF)_work \
+	  TOP_OUT=$(ECO_OUT) HANDOFF_TOP=$(TOP_ECO)
+
+handoff-level:
 	$(PYTHON) flow/handoff_inputs.py $(ENGINE_OUT) $(TOP_OUT) --judged $(SIGNED_OFF)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix -o ,$(SIGNED_OFF)) handoff-files handoff-sdc
@@ -233,13 +253,13 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp $(TOP)/final.def $(ENGINE_VIEWS)
 # Layout, views, netlists and parasitics
 # Netlists and SPEF are the sign-off run's own, which name the same nets.
 # SPEF is given at the slow and the fast corner.
-handoff-files: $(TOP_VIEWS)
+handoff-files: $(HANDOFF_TOP_VIEWS)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef
-	cp $(TOP)/final.gds $(HANDOFF)/gds/rve_top.gds
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/gds/rve_top.gds
 	$(PYTHON) flow/handoff_gds.py $(HANDOFF)/gds/rve_top.gds --top rve_top --block rve_engine --copies 4 \
 	  --out $(HANDOFF)/gds/contents.txt
-	cp $(TOP)/rve_top.lef $(ENGINE)/rve_engine.lef $(HANDOFF)/lef/
-	cp $(filter %.lib,$(TOP_VIEWS) $(ENGINE_VIEWS)) $(HANDOFF)/lib/
+	cp $(HANDOFF_TOP)/rve_top.lef $(ENGINE)/rve_engine.lef $(HANDOFF)/lef/
+	cp $(filter %.lib,$(HANDOFF_TOP_VIEWS) $(ENGINE_VIEWS)) $(HANDOFF)/lib/
 	cp $(ENGINE_OUT)/layout/final.v $(HANDOFF)/netlist/rve_engine.v
 	cp $(ENGINE_OUT)/layout/final.pg.v $(HANDOFF)/netlist/rve_engine.pg.v
 	cp $(TOP_OUT)/layout/final.v $(HANDOFF)/netlist/rve_top.v
