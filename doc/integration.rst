@@ -298,6 +298,30 @@ the queue) to what the macro's own Liberty model gives, which is about as much
 again. The power and IR figures therefore count each SRAM at about twice the
 stated estimate, and ``power.txt`` shows both parts.
 
+Release 1.3 change
+==================
+
+Release 1.3 adds the register ``ENGINE_OFF`` at 0x054, with which software
+takes one engine out of service, for example to reload its rules, while
+the others go on working. The interface specification gives the register,
+verdict code 6 (OFF) and the procedure for software. For the integrator
+three things change.
+
+* The verdict consumer must accept code 6. An OFF verdict carries the
+  candidate's handle and rule, offset 0, and its order against engine
+  verdicts is free, as for STALE.
+* Firmware that reloads rules follows the procedure: set the bit, poll
+  until the busy bit clears, reload, read once more and clear the bit,
+  checking on every read that the bit is still set, since a core reset
+  clears it. Release 1.2 answers 0x054 with ERROR, which tells the two
+  releases apart.
+* Nothing changes at the pins. Release 1.3 is an ECO on release 1.2's
+  routed top, with its ports, pins, outline and every placed cell kept and
+  the engines and their views unchanged. The 25 new flip-flops join the
+  top's core scan chains 16 to 18, so a test program needs their new
+  lengths (1,503, 1,505 and 1,514 flops, against 1,499 each).
+  ``make handoff`` puts release 1.3's views in ``build/handoff_eco/``.
+
 Sign-off state
 ==============
 

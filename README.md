@@ -17,7 +17,9 @@ gave **SIGNOFF PASS** for `rve_engine` (run S25) and for `rve_top` (run
 S26). The project's own checks then passed on those layouts (run C11), and
 the command as a whole ended with exit 0. `make handoff` then collected the
 views for chip integration from those runs (H4). At the release no item was
-pending, and `signoff/pending` does not exist.
+pending. Release 1.3, which adds `ENGINE_OFF` as an ECO on this top, is in
+work and not signed off (section Release 1.3, in work), and its open item
+is the only row of `signoff/pending`.
 
 ## Releases
 
@@ -90,6 +92,45 @@ sign-off check of release 1.2.
 | Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S26 mutants, design review section Mutants |
 | Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
 | Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
+
+## Release 1.3, in work
+
+Release 1.3 lets software take one engine out of service: the register
+`ENGINE_OFF` at 0x054, verdict code 6 (OFF) and a reload procedure
+(interface specification, sections Checks, Verdicts and Taking an engine
+out of service). It is made as a functional ECO on release 1.2's routed
+top, and it is **not signed off yet**. The RTL and scripts of release 1.2
+are unchanged, so `make` still rebuilds the released database. The RTL,
+model and testbench changes are patches in `eco/` that `make eco-source`
+applies to a copy in `build/eco/src`, and `make eco-top` applies the
+hand-written gate-level patch `eco/engine_off.tcl` to release 1.2's routed
+top, after proving that start against release 1.2's hand-off checksums.
+`signoff/rve_top_eco.toml` judges the result with the same limits and a
+`[frozen]` table against release 1.2's top. Run record `release_1_3_eco`
+in `runs/runs.rst` gives the figures.
+
+State at commit 307226a (ECO stage K1, sign-off S27): the frozen check
+passes (no start cell moved, ports, pins and outline kept), with 192 cells
+added against a goal of 211, equivalence with the resynthesised patched
+RTL, setup +63.8 ps and hold +9.9 ps, the electrical limits, IR, DRC on
+its window sample and LVS all pass. S27 fails its `nets_rerouted` goal
+(366 against 295, listed in `signoff/pending`), needs a `--record` row,
+and was run outside `make signoff`'s order, so its `levels` check did not
+see the engine's own run. The project's checks on the ECO layout
+(`make checks-eco`), the crosstalk stage and the hand-off were not run,
+and with the router's coupling terms on one new path reads -15.0 ps
+(from `u_dispatch.s3_ring[0]` through the engine-bit mux), so the next
+step is to take the OFF decision a stage earlier.
+
+What changed for an integrator:
+- `ENGINE_OFF` [3:0] takes engines out of service, [7:4] reads 1 while an
+  engine still has work; 0x054 no longer answers ERROR.
+- Verdict code 6, OFF, with offset 0, for candidates of an engine that is
+  off; counters and `LAT_MAX` do not count them.
+- The reload procedure checks on every read that the bit is still set,
+  because a core reset clears it, and starts again if it is not.
+- Pins, outline, engines and their views are those of release 1.2; the
+  top's core scan chains 16 to 18 grow to 1,503, 1,505 and 1,514 flops.
 
 ## Release 1.2
 
@@ -253,7 +294,11 @@ engine equal to its RTL, holds the constraints of both levels to the
 specification's limits and checks the floorplan, scan and bump targets.
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off, engine first, then the top, then the project's own checks.
-`make handoff` collects the views for chip integration in `build/handoff/`.
+`make handoff` collects the views for chip integration in `build/handoff/`,
+and those of release 1.3's ECO top in `build/handoff_eco/`. `make
+eco-source eco-bench` builds and tests the patched copy of release 1.3,
+`make eco-top` runs its ECO stage on release 1.2's routed top, and `make
+signoff` runs the ECO's sign-off and `make checks-eco` after release 1.2's.
 `make wire-over-engines` measures the top's signal wire over each engine,
 and `make picture-channel` draws the channel between the south engines.
 The release, which the table above reports, was made from a clean clone of
