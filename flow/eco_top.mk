@@ -126,20 +126,21 @@ $(TOP_ECO)/eco_route.odb: $(TOP_ECO)/eco_route.stamp $(TOP_ECO)/eco_patch.odb
 	$(ECO_ENV) CORNERS="SS FF" ECO_STAGE=eco_route STAGE=eco_route $(ECO_LAYOUT) flow/eco_spliced.tcl \
 	  > $(TOP_ECO)/eco_route.log 2>&1 || (tail -20 $(TOP_ECO)/eco_route.log; exit 1)
 	@cat $(TOP_ECO)/eco_route.slack.rpt
+# A repair round: $(1) is the mode, $(2) the stage it starts from and $(3)
+# the stage whose cell and net lists it may touch.
+define eco_repair_round
+$(ECO_ENV) CORNERS="SS FF" MODE=$(1) ECO_FROM=$(2) ECO_LISTS=$(3) STAGE=eco_place $(ECO_LAYOUT) \
+  flow/eco_repair.tcl > $(TOP_ECO)/eco_$(1).log 2>&1 || (tail -20 $(TOP_ECO)/eco_$(1).log; exit 1)
+$(call eco_held_route,$(TOP_ECO)/eco_$(1)_placed.def,$(TOP_ECO)/eco_$(1).routed,eco_$(1))
+$(ECO_ENV) CORNERS="SS FF" MODE=$(1) ECO_STAGE=eco_$(1) STAGE=eco_repair $(ECO_LAYOUT) flow/eco_spliced.tcl \
+  > $(TOP_ECO)/eco_$(1).spliced.log 2>&1 || (tail -20 $(TOP_ECO)/eco_$(1).spliced.log; exit 1)
+@head -4 $(TOP_ECO)/eco_$(1).slack.rpt
+endef
+
 $(TOP_ECO)/eco_func.odb: $(TOP_ECO)/eco_func.stamp $(TOP_ECO)/eco_route.odb
-	$(ECO_ENV) CORNERS="SS FF" MODE=func ECO_FROM=eco_route ECO_LISTS=eco_patch STAGE=eco_place $(ECO_LAYOUT) \
-	  flow/eco_repair.tcl > $(TOP_ECO)/eco_func.log 2>&1 || (tail -20 $(TOP_ECO)/eco_func.log; exit 1)
-	$(call eco_held_route,$(TOP_ECO)/eco_func_placed.def,$(TOP_ECO)/eco_func.routed,eco_func)
-	$(ECO_ENV) CORNERS="SS FF" MODE=func ECO_STAGE=eco_func STAGE=eco_repair $(ECO_LAYOUT) flow/eco_spliced.tcl \
-	  > $(TOP_ECO)/eco_func.spliced.log 2>&1 || (tail -20 $(TOP_ECO)/eco_func.spliced.log; exit 1)
-	@head -4 $(TOP_ECO)/eco_func.slack.rpt
+	$(call eco_repair_round,func,eco_route,eco_patch)
 $(TOP_ECO)/eco_shift.odb: $(TOP_ECO)/eco_shift.stamp $(TOP_ECO)/eco_func.odb
-	$(ECO_ENV) CORNERS="SS FF" MODE=shift ECO_FROM=eco_func ECO_LISTS=eco_func STAGE=eco_place $(ECO_LAYOUT) \
-	  flow/eco_repair.tcl > $(TOP_ECO)/eco_shift.log 2>&1 || (tail -20 $(TOP_ECO)/eco_shift.log; exit 1)
-	$(call eco_held_route,$(TOP_ECO)/eco_shift_placed.def,$(TOP_ECO)/eco_shift.routed,eco_shift)
-	$(ECO_ENV) CORNERS="SS FF" MODE=shift ECO_STAGE=eco_shift STAGE=eco_repair $(ECO_LAYOUT) flow/eco_spliced.tcl \
-	  > $(TOP_ECO)/eco_shift.spliced.log 2>&1 || (tail -20 $(TOP_ECO)/eco_shift.spliced.log; exit 1)
-	@head -4 $(TOP_ECO)/eco_shift.slack.rpt
+	$(call eco_repair_round,shift,eco_func,eco_func)
 
 # Fill, parasitics and reports, as the release's final stage
 $(TOP_ECO)/final.stamp: $(TOP_ECO)/eco_shift.odb FORCE
@@ -198,3 +199,12 @@ $(ECO_PATHS)/result.rpt: $(TOP_ECO)/final.def flow/eco_paths.tcl $(ECO_SCRIPTS) 
 	  PATHS_REPORT=$@.part STAGE=eco_paths $(ECO_LAYOUT) flow/eco_paths.tcl > $(ECO_PATHS)/result.log 2>&1 \
 	  || (tail -20 $(ECO_PATHS)/result.log; exit 1)
 	mv $@.part $@
+
+# Picture of the ECO's top, drawn as the release's picture is
+.PHONY: picture-eco
+picture-eco: doc/images/rve_top_eco.png
+
+doc/images/rve_top_eco.png: $(TOP_ECO)/final.def $(ENGINE)/rve_engine.lef flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=rve_top BUILD_DIR=$(TOP_ECO) ENGINE_LEF=$(ENGINE)/rve_engine.lef PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(TOP_ECO)/picture.log 2>&1 || (tail -20 $(TOP_ECO)/picture.log; exit 1)

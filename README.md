@@ -122,6 +122,23 @@ and with the router's coupling terms on one new path reads -15.0 ps
 (from `u_dispatch.s3_ring[0]` through the engine-bit mux), so the next
 step is to take the OFF decision a stage earlier.
 
+| target of release 1.3 | limit or goal | measured | run | commit | state |
+|---|---|---|---|---|---|
+| start is release 1.2's top | hand-off checksums equal | 13 of 13 files equal | K1 | 307226a | closed |
+| start cells moved or resized | 0 | 0 and 0 | S27 frozen | 307226a | closed |
+| cells added | at most 211 | 192 (173 patch, 19 repair) | S27 goals | 307226a | closed |
+| nets rerouted | at most 295 | 366 | S27 goals | 307226a | open, pending |
+| equivalence with the patched RTL | proved | proved (sign-off and the project's proof) | S27, K1 | 307226a | closed |
+| setup, hold, both modes | >= 0 | +63.8 ps, +9.9 ps | S27 | 307226a | closed |
+| slew and capacitance | the library's limits | no pin over | S27 | 307226a | closed |
+| router's crosstalk estimate | slack >= 0 | -15.0 ps on a new path (path report) | K1 | 307226a | open, pending |
+| bench, coverage, mutants on the patched copy | as release 1.2 | 16 of 16, 99.7% / 99.5%, 28 of 30 | S27 | 307226a | closed |
+| IR, DRC, LVS | as release 1.2 | 1.61% top grid (engines' power not counted), clean on the window sample, traced clean | S27 | 307226a | closed |
+| flat timing, flat IR, scan shift, views, clock balance | as release 1.2 | not run | | | open |
+| record and release runs, hand-off | SIGNOFF PASS from a clean clone | not run | | | open |
+
+![Release 1.3's ECO top as routed (K1): the same floorplan, with the new cells in the dispatcher, CSR and collector area](doc/images/rve_top_eco.png)
+
 What changed for an integrator:
 - `ENGINE_OFF` [3:0] takes engines out of service, [7:4] reads 1 while an
   engine still has work; 0x054 no longer answers ERROR.
