@@ -143,6 +143,13 @@ module rve_engine_verdict
   end
 
   // Queue update
+  // An arriving verdict is contended when the spare register is full, and
+  // also when a contended verdict still waits in the queue: every valid entry
+  // is ahead of it, so it leaves behind them.
+  logic backlog_contended;
+
+  assign backlog_contended = |(entry_valid & entry_contended);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
@@ -166,7 +173,7 @@ module rve_engine_verdict
       if (arriving[p]) begin
         entry_word[p] <= arriving_word[p];
         entry_age[p] <= AGE_AT_QUEUE;
-        entry_contended[p] <= !push_ready;
+        entry_contended[p] <= !push_ready || backlog_contended;
       end else begin
         entry_age[p] <= age_step(entry_age[p]);
         entry_contended[p] <= entry_contended[p] || !push_ready;
