@@ -203,10 +203,10 @@ beat's byte count, at most 2,048 bytes.
 The SOP beat's handle picks the packet's slot, ``handle[3:0]``. The
 pre-filter gives out handles in arrival order, modulo 256, so packet ``H + 16``
 reuses the slot of packet ``H``. When a SOP beat arrives for a slot that is
-still in use, the block takes the beat and then holds ``pf_beat_ready`` low
-until the slot is free. Because the ready output is registered, up to two more
-beats can be transferred after the SOP before ready falls. They are held in
-order behind it.
+still in use, the block takes the beat, which waits at the head of the
+two-entry beat skid buffer until the slot is free. ``pf_beat_ready`` falls
+once one more beat has been taken behind it, so at most one beat waits behind
+the SOP, in order.
 
 A packet is being received from its SOP beat to its EOP beat, and it is
 complete once its EOP beat has been written into the buffer. A few irregular
@@ -253,8 +253,9 @@ have had as an ordinary candidate, and the packet's slot is still freed.
 
 Candidates go into one ring per engine, chosen by ``rule[9:8]``. A ring holds
 16 candidates and the candidate skid buffer 2 more. ``pf_cand_ready`` falls
-when the ring of the candidate at the head of the skid buffer is full. That
-candidate then blocks the ones behind it, even those for other engines.
+once both skid entries are taken, that is, once the candidate at the head
+waits for its full ring and one more has arrived behind it. The candidate at
+the head blocks the ones behind it, even those for other engines.
 
 Checks
 ------
@@ -421,7 +422,9 @@ they bound the gap, in bytes, between the last byte of content ``k - 1`` and
 the first byte of content ``k``. The rule compiler turns a Snort within, which
 bounds where the content ends, into this form by subtracting the content's
 length. Negative distances are not supported. A content whose ``d`` exceeds
-its ``w`` can never start.
+its ``w`` can never start. The ends of content ``k - 1`` still take pending
+intervals for it by the rules below, so the rule answers NO_MATCH or
+UNDECIDED.
 
 State update
 ------------
@@ -652,15 +655,53 @@ in the same interval. Release 1.2 answers every access to 0x054 with ERROR.
    * - any access while the core domain is in reset
      - see Resets
 
+Rule loading
+------------
+
+A rule is loaded by sixteen writes to ``STAGE`` and a write to ``COMMIT``.
+The commit writes the four 128-bit quarters of the rule in one burst, which the
+engine keeps apart from its rule fetches, and completes only after the burst.
+It clears ``STATUS[15:0]`` but leaves the staging register as it is. A
+``READBACK`` loads the staging register from the rule, completes after the
+burst, and sets ``STATUS[15:0]`` to all ones, so a readback followed by a
+commit copies a rule. The staging register's contents are undefined after a
+core reset until they are written.
+
+The staging register and each rule hold one 512-bit rule word. ``STAGE[n]``
+carries bits [32n+31:32n], and ``COMMIT`` and ``READBACK`` move the whole
+word. Section Matching gives the meaning of its fields.
+
+.. list-table:: Rule word (512 bits)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - contents
+   * - ``[10i+9:10i]``, i = 0 to 31
+     - position ``i``: match byte [7:0], fold (bit 8), wildcard (bit 9)
+   * - ``[351:320]``
+     - start mask, bit ``i`` set where a content starts
+   * - ``[383:352]``
+     - end mask, bit ``i`` set where a content ends
+   * - ``[384+22k +: 22]``, k = 0 to 3
+     - content ``k``: distance [10:0], within [21:11]
+   * - ``[472]``
+     - valid
+   * - ``[474:473]``
+     - content count minus one
+   * - ``[511:475]``
+     - zero
+
 Taking an engine out of service
 -------------------------------
 
 From release 1.3 software can reload one engine's rules while the others go
 on working. Once an engine's bit is set, its candidates get OFF verdicts at
-the ring head, so the pre-filter never stalls and no packet waits on that
-engine. ``COMMIT`` and ``READBACK`` work whatever the bit, so a reload while
-the engine still has work is allowed; it is only the order against the
-engine's passes that the procedure below makes clean.
+the ring head, so no packet waits on that engine. They pass the dispatcher
+at its own rate: a ring's head at most every fourth cycle and one retire at
+most every second cycle. ``COMMIT`` and ``READBACK`` work whatever the bit,
+so a reload while the engine still has work is allowed; it is only the order
+against the engine's passes that the procedure below makes clean.
 
 1. Set bit ``e`` of ``ENGINE_OFF`` (a read, then a write with the bit set).
 2. Read ``ENGINE_OFF`` until bit ``4 + e`` reads 0.
@@ -672,15 +713,6 @@ procedure, the polls and the one after the last commit, must therefore also
 see bit ``e`` still set. If one does not, a core reset has come between and
 the reload starts again from step 1, because a commit cut by the reset leaves
 its rule undefined.
-
-A rule is loaded by sixteen writes to ``STAGE`` and a write to ``COMMIT``.
-The commit writes the four 128-bit quarters of the rule in one burst, which the
-engine keeps apart from its rule fetches, and completes only after the burst.
-It clears ``STATUS[15:0]`` but leaves the staging register as it is. A
-``READBACK`` loads the staging register from the rule, completes after the
-burst, and sets ``STATUS[15:0]`` to all ones, so a readback followed by a
-commit copies a rule. The staging register's contents are undefined after a
-core reset until they are written.
 
 Where requests meet
 ===================

@@ -68,9 +68,9 @@ of the rotation while its head is in this pipeline, so one ring is served at
 most every fourth cycle, and a head that waits for its packet is checked again
 four cycles later at the earliest.
 
-An engine runs a pass by reading the union of the pass's windows from the
-payload buffer, four bytes per cycle, and advancing every slot's state at once.
-It issues each candidate's verdict as soon as the pass is past that
+An engine runs a pass by reading the span of the pass's windows, from the
+earliest start to the latest end, from the payload buffer, four bytes per
+cycle, and advancing every slot's state at once. It issues each candidate's verdict as soon as the pass is past that
 candidate's window. The collector merges the four engines' verdict streams and
 the dispatcher's own verdicts onto ``vd_*`` in rotation.
 
@@ -159,29 +159,9 @@ rule-matching section, NFA engine). Unrolling repetition into a multi-byte
 automaton grows it quickly (A Hardware Acceleration Method for L7-filter on 100
 Gbps Networks, section 2.2), which is why we hold the gaps in counters.
 
-.. list-table:: Rule word (512 bits)
-   :header-rows: 1
-   :widths: 25 75
-
-   * - bits
-     - contents
-   * - ``[10i+9:10i]``, i = 0 to 31
-     - position ``i``: match byte [7:0], fold (bit 8), wildcard (bit 9)
-   * - ``[351:320]``
-     - start mask, bit ``i`` set where a content starts
-   * - ``[383:352]``
-     - end mask, bit ``i`` set where a content ends
-   * - ``[384+22k +: 22]``, k = 0 to 3
-     - content ``k``: distance [10:0], within [21:11]
-   * - ``[472]``
-     - valid
-   * - ``[474:473]``
-     - content count minus one
-   * - ``[511:475]``
-     - zero
-
-The exact matching rules, including which earlier end a window counts from, are
-in Grado-RVE ports and registers (section Matching). Each payload byte fans out
+The rule word's layout is in Grado-RVE ports and registers (section Rule
+loading), and the exact matching rules, including which earlier end a window
+counts from, are in its section Matching. Each payload byte fans out
 to every comparator of every slot, 128 per engine, so the lane registers are
 replicated per slot and placed by the slot they feed, as the register tree of
 the fan-out stage in An Efficient Logic-Reuse Deep Packet Filtering Technique
@@ -213,10 +193,10 @@ Pass pipeline
 
 While a pass runs, the engine collects the descriptors of the next one, one
 candidate per descriptor, and ranks them by window end. The running pass's
-windows sit in the slots. The lane feed requests the beats of the union of the
-running pass's windows into a four-entry beat FIFO, whose entries are taken
-when a beat is requested, so the engine is at most three beats ahead of the
-one in the lanes. Once the running pass has requested its last beat, the
+windows sit in the slots. The lane feed requests the beats of the span of the
+running pass's windows, from the earliest start to the latest end, into a
+four-entry beat FIFO, whose entries are taken when a beat is requested, so the
+engine is at most three beats ahead of the one in the lanes. Once the running pass has requested its last beat, the
 lane feed goes on with the next pass's beats, and every FIFO entry carries the
 groups that its own pass needs. A beat reaches the FIFO five edges after the
 engine's request register takes its address (top request queue, bank,
