@@ -155,16 +155,13 @@ crosstalk-bad-edges: $(ENGINE)/crosstalk/summary.txt
 	grep 'cannot read' build/crosstalk_bad_edges/summary.txt
 
 # Sign-off, one whole run at a time: the engine, then the top, then the
-# ECO's top, then the project's own checks on release 1.2's routed levels
-# and on the ECO's. SIGNOFF_FLAGS can add --record.
+# project's own checks on the routed levels. SIGNOFF_FLAGS can add --record.
 signoff:
 	$(MAKE) crosstalk-engine
 	$(MAKE) signoff-engine
 	$(MAKE) crosstalk-top
 	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
 	$(MAKE) checks CHECK_STAGE=final
-	$(MAKE) checks-eco
 
 signoff-engine: $(ENGINE)/final.gds
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/rve_engine.toml --out build/signoff/rve_engine
@@ -225,14 +222,8 @@ HANDOFF_TOP_VIEWS = $(patsubst $(TOP)/%,$(HANDOFF_TOP)/%,$(TOP_VIEWS))
 
 .PHONY: handoff handoff-level handoff-files handoff-sdc handoff-sdc-bad
 
-# Release 1.2's top is handed off in build/handoff as before, and release
-# 1.3's, the ECO's top with the same engines, in build/handoff_eco.
-ECO_HANDOFF = build/handoff_eco
-
 handoff:
 	$(MAKE) --no-print-directory handoff-level
-	$(MAKE) --no-print-directory handoff-level HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF)_work \
-	  TOP_OUT=$(ECO_OUT) HANDOFF_TOP=$(TOP_ECO)
 
 handoff-level:
 	$(PYTHON) flow/handoff_inputs.py $(ENGINE_OUT) $(TOP_OUT) --judged $(SIGNED_OFF)
