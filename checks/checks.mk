@@ -33,13 +33,13 @@ endif
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
   check-flat-timing check-flat-timing-bad check-slvt-share check-slvt-share-bad \
   check-ir check-ir-bad check-clock-balance check-clock-balance-bad check-latency check-latency-bad \
-  check-slots check-slots-bad
+  check-slots check-slots-bad check-backlog-bad
 
 RELEASE_CHECKS = check-scan check-reset-x check-flat-timing check-ir check-slvt-share check-clock-balance check-latency \
   check-slots check-views
 checks: $(if $(filter $(ECO_OUT),$(TOP_OUT)),$(ECO_CHECK_LIST),$(RELEASE_CHECKS))
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad check-latency-bad check-slots-bad crosstalk-bad crosstalk-bad-edges check-views-bad
+  check-clock-balance-bad check-latency-bad check-slots-bad check-backlog-bad crosstalk-bad crosstalk-bad-edges check-views-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:
@@ -142,6 +142,32 @@ check-latency-bad:
 	  $(addprefix $(BAD_RTL)/,$(notdir $(TOP_RTL))) $(LATENCY_BENCH) +test=backpressure +seed=7
 	grep -q 'contended by this rule, uncontended by the latency monitor' $(BAD_RTL)/contended.log
 	@echo "check-latency-bad: the short latency and the skid verdict counted as uncontended were caught"
+
+# Verdicts behind a drained backlog
+# A verdict queue that marks an arriving verdict contended only while its
+# spare register is full must fail the backlog cases of the passes run, on
+# the bench alone, at three slots and at five.
+BACKLOG_BAD = build/checks/backlog_bad
+BACKLOG_BENCH = model/rve_model_pkg.sv tb/rve_tb_pkg.sv tb/rve_tb.sv
+
+# $(1) is the folder with the RTL copy
+backlog_bad_run = ! $(SIMULATE) $(1)/passes.log rve_tb -I$(1) -Itb $(RTL_MODELS) \
+  $(addprefix $(1)/,$(notdir $(TOP_RTL))) $(BACKLOG_BENCH) +test=passes +seed=8 > /dev/null && \
+  grep -m1 'behind a drained backlog' $(1)/passes.log
+
+check-backlog-bad:
+	rm -rf $(BACKLOG_BAD)
+	mkdir -p $(BACKLOG_BAD)/slots3 $(BACKLOG_BAD)/slots5
+	cp $(TOP_RTL) $(BACKLOG_BAD)/slots3/
+	grep -q 'localparam int SLOTS = 3;' $(BACKLOG_BAD)/slots3/rve_pkg.sv
+	sed -i -f tests/cases/backlog_unmended.sed $(BACKLOG_BAD)/slots3/rve_engine_verdict.sv
+	! cmp -s rtl/rve_engine_verdict.sv $(BACKLOG_BAD)/slots3/rve_engine_verdict.sv
+	cp $(BACKLOG_BAD)/slots3/*.sv $(BACKLOG_BAD)/slots5/
+	sed -i -f tests/cases/slots5.sed $(BACKLOG_BAD)/slots5/rve_pkg.sv
+	grep -q 'localparam int SLOTS = 5;' $(BACKLOG_BAD)/slots5/rve_pkg.sv
+	$(call backlog_bad_run,$(BACKLOG_BAD)/slots3)
+	$(call backlog_bad_run,$(BACKLOG_BAD)/slots5)
+	@echo "check-backlog-bad: LAT_MAX above 4 + SLOTS behind a drained backlog was caught at three and five slots"
 
 # Five rule slots
 # The bench itself runs three slots, so the five-slot latency is simulated on

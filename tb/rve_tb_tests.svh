@@ -1161,6 +1161,7 @@
     print_latency();
     rotation_check();
     check_counters("passes");
+    backlog_cases();
   endtask
 
   // One pass of SLOTS candidates on one engine with the given window ends;
@@ -1873,3 +1874,5 @@
       interval_traffic(250, 1);
     end
   endtask
+
+  `include "rve_tb_backlog.svh"
