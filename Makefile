@@ -166,7 +166,7 @@ check-slvt: $(ENGINE)/place.odb $(TOP)/place.odb
 	python3 flow/slvt_share.py $(ENGINE)/place.v 28
 	python3 flow/slvt_share.py $(TOP)/place.v 28
 
-ci: bench check-latency check-latency-bad check-slots check-slots-bad check-backlog-bad place check-stage-guard equivalence-engine early check-floorplan check-bumps check-slvt
+ci: bench check-latency check-latency-bad check-slots check-slots-bad check-backlog-bad check-bridge-hold-bad place check-stage-guard equivalence-engine early check-floorplan check-bumps check-slvt
 include checks/checks.mk
 include flow/backend.mk
 include eco/source.mk

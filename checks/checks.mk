@@ -39,7 +39,7 @@ RELEASE_CHECKS = check-scan check-reset-x check-flat-timing check-ir check-slvt-
   check-slots check-views
 checks: $(if $(filter $(ECO_OUT),$(TOP_OUT)),$(ECO_CHECK_LIST),$(RELEASE_CHECKS))
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-ir-bad check-slvt-share-bad \
-  check-clock-balance-bad check-latency-bad check-slots-bad check-backlog-bad crosstalk-bad crosstalk-bad-edges check-views-bad
+  check-clock-balance-bad check-latency-bad check-slots-bad check-backlog-bad check-bridge-hold-bad crosstalk-bad crosstalk-bad-edges check-views-bad
 
 # Inputs of the routed levels come from sign-off and are never built here.
 $(ENGINE_OUT)/% $(TOP_OUT)/%:
@@ -218,6 +218,30 @@ check-slots-bad:
 	! $(call slots_runs,$(SLOTS_RTL)_bad,$(SLOTS_RTL)_bad/runs.txt)
 	grep -q 'BENCH PASS' $(SLOTS_RTL)_bad/test_workload_seed_1.log
 	@echo "check-slots-bad: three slots against the five-slot latency were caught"
+
+# Bridge hold
+# The bench's hold check must fail a read data register that loads in every
+# core cycle but EXEC, and write data taken after the request has risen.
+BRIDGE_BAD = build/checks/bridge_bad
+BRIDGE_BENCH = model/rve_model_pkg.sv tb/rve_tb_pkg.sv tb/rve_tb.sv
+
+.PHONY: check-bridge-hold-bad
+check-bridge-hold-bad:
+	rm -rf $(BRIDGE_BAD)
+	mkdir -p $(BRIDGE_BAD)
+	cp $(TOP_RTL) $(BRIDGE_BAD)/
+	sed -i -f tests/cases/bridge_rdata_exec.sed $(BRIDGE_BAD)/rve_csr.sv
+	! cmp -s rtl/rve_csr.sv $(BRIDGE_BAD)/rve_csr.sv
+	! $(SIMULATE) $(BRIDGE_BAD)/rdata.log rve_tb -I$(BRIDGE_BAD) -Itb $(RTL_MODELS) \
+	  $(addprefix $(BRIDGE_BAD)/,$(notdir $(TOP_RTL))) $(BRIDGE_BENCH) +test=ahb +seed=4 > /dev/null
+	grep -m1 'bridge_rdata changed from .* while bridge_ack was high' $(BRIDGE_BAD)/rdata.log
+	cp rtl/rve_csr.sv $(BRIDGE_BAD)/
+	sed -i -f tests/cases/bridge_wdata_late.sed $(BRIDGE_BAD)/rve_ahb_slave.sv
+	! cmp -s rtl/rve_ahb_slave.sv $(BRIDGE_BAD)/rve_ahb_slave.sv
+	! $(SIMULATE) $(BRIDGE_BAD)/wdata.log rve_tb -I$(BRIDGE_BAD) -Itb $(RTL_MODELS) \
+	  $(addprefix $(BRIDGE_BAD)/,$(notdir $(TOP_RTL))) $(BRIDGE_BENCH) +test=ahb +seed=4 > /dev/null
+	grep -m1 'bridge_wdata changed from .* while bridge_request was high' $(BRIDGE_BAD)/wdata.log
+	@echo "check-bridge-hold-bad: the read data reloaded under the acknowledge and the late write data were caught"
 
 BAD_RTL = build/checks/bad_rtl
 check-reset-x-bad:

@@ -429,7 +429,7 @@ proved equivalent, and 20 of 20 (runs S5 and S6 in the run table).
    * - top
      - ``rve_csr.sv:269``
      - the read data register loads in every state but EXEC
-     - argument 1
+     - bridge hold check (note 1)
    * - top
      - ``rve_slot.sv:315``
      - an end of content 3 at position 0 fires in one lane of slot 2
@@ -484,14 +484,23 @@ still needed three groups later. A content that can never start still takes
 entries, so a wrong bound or select shows as a MATCH and a wrong drop as a
 change between NO_MATCH and UNDECIDED.
 
-The remaining survivors change no output that the interface specification
-fixes.
+The first survivor below is a real fault that no test at the ports can
+see. The others change no output that the interface specification fixes.
 
-1. The read data register is loaded again in every cycle after EXEC, while
-   the core holds its acknowledge, so a read returns the register's value at
-   a later core edge, still before the response. The interface lets a read
-   return the value at any core edge between the address phase and the
-   response, and no other access can change a register in that time.
+1. The read data register crosses into ``hclk``, so it must hold still from
+   the acknowledge until the request falls. The mutant loads it again in
+   every core cycle after EXEC, while the acknowledge is high and the
+   ``hclk`` side copies it, so in silicon its 32 bits can change under that
+   copy and a read can return bits of two values. In zero-delay simulation
+   every read still returns one core edge's value, which the interface
+   allows. The bench's bridge hold check fails any change of
+   ``bridge_rdata`` or ``bridge_error`` while the acknowledge is high, and
+   of ``bridge_addr``, ``bridge_write`` or ``bridge_wdata`` while the
+   request is high, in every run of the simulator on the RTL, and
+   ``make check-bridge-hold-bad`` sees it fail on this mutant. Sign-off
+   builds the bench on a flattened netlist for its mutants and keeps it at
+   the ports, where the check cannot look, so there the mutant still
+   survives.
 2. Position 0 starts content 0 in every valid rule word, so its content
    index is 0 and the mutated term, which needs index 3 there, never fires.
    A word without a start at position 0 breaks the content rules, and its

@@ -118,9 +118,9 @@ reason = "handshake levels, each through a two-stage rve_sync in the receiving d
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_addr", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata"]
-reason = "held while the request is open, and read only after the synchronized request"
+reason = "held while the request is open, and read only after the synchronized request; the bench's bridge hold check fails a change while the request is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.bridge_rdata", "u_csr.bridge_error"]
-reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
+reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge; the bench's bridge hold check fails a change while the acknowledge is high"

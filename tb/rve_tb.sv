@@ -1527,4 +1527,9 @@ module rve_tb;
     end
   endtask
 
+  //--------------------------------------------------------------------
+  // Bridge hold
+
+  `include "rve_bridge_hold.svh"
+
 endmodule
