@@ -289,7 +289,12 @@ one cycle short and on one that counts a verdict from a stream skid register
 as uncontended (``make check-latency-bad``). ``make check-slots`` runs the
 same twelve runs on a copy of the RTL with ``SLOTS`` = 5, where the largest
 uncontended latency must be exactly 9, and must fail on the RTL left at three
-slots (``make check-slots-bad``).
+slots (``make check-slots-bad``). The ``passes`` run ends with six cases in
+which one engine's verdicts drain behind a stall while those of its next
+passes come due, and ``LAT_MAX`` must stay within 4 + ``SLOTS``. ``make
+check-backlog-bad`` must see them fail, at three and five slots, on a
+verdict queue that marks an arriving verdict contended only while its spare
+register is full.
 
 The rule was narrower at first. It let a verdict count as uncontended behind
 any verdict of its own engine, and the monitor disagreed with it in two ways,
