@@ -225,22 +225,21 @@ check-slots-bad:
 BRIDGE_BAD = build/checks/bridge_bad
 BRIDGE_BENCH = model/rve_model_pkg.sv tb/rve_tb_pkg.sv tb/rve_tb.sv
 
+# $(1) is the RTL file, $(2) the sed script, $(3) the log's name, $(4) the
+# message; the file is put back afterwards
+bridge_bad_run = cp rtl/$(1) $(BRIDGE_BAD)/ && sed -i -f tests/cases/$(2) $(BRIDGE_BAD)/$(1) && \
+  ! cmp -s rtl/$(1) $(BRIDGE_BAD)/$(1) && \
+  ! $(SIMULATE) $(BRIDGE_BAD)/$(3).log rve_tb -I$(BRIDGE_BAD) -Itb $(RTL_MODELS) \
+    $(addprefix $(BRIDGE_BAD)/,$(notdir $(TOP_RTL))) $(BRIDGE_BENCH) +test=ahb +seed=4 > /dev/null && \
+  grep -m1 '$(4)' $(BRIDGE_BAD)/$(3).log && cp rtl/$(1) $(BRIDGE_BAD)/
+
 .PHONY: check-bridge-hold-bad
 check-bridge-hold-bad:
 	rm -rf $(BRIDGE_BAD)
 	mkdir -p $(BRIDGE_BAD)
 	cp $(TOP_RTL) $(BRIDGE_BAD)/
-	sed -i -f tests/cases/bridge_rdata_exec.sed $(BRIDGE_BAD)/rve_csr.sv
-	! cmp -s rtl/rve_csr.sv $(BRIDGE_BAD)/rve_csr.sv
-	! $(SIMULATE) $(BRIDGE_BAD)/rdata.log rve_tb -I$(BRIDGE_BAD) -Itb $(RTL_MODELS) \
-	  $(addprefix $(BRIDGE_BAD)/,$(notdir $(TOP_RTL))) $(BRIDGE_BENCH) +test=ahb +seed=4 > /dev/null
-	grep -m1 'bridge_rdata changed from .* while bridge_ack was high' $(BRIDGE_BAD)/rdata.log
-	cp rtl/rve_csr.sv $(BRIDGE_BAD)/
-	sed -i -f tests/cases/bridge_wdata_late.sed $(BRIDGE_BAD)/rve_ahb_slave.sv
-	! cmp -s rtl/rve_ahb_slave.sv $(BRIDGE_BAD)/rve_ahb_slave.sv
-	! $(SIMULATE) $(BRIDGE_BAD)/wdata.log rve_tb -I$(BRIDGE_BAD) -Itb $(RTL_MODELS) \
-	  $(addprefix $(BRIDGE_BAD)/,$(notdir $(TOP_RTL))) $(BRIDGE_BENCH) +test=ahb +seed=4 > /dev/null
-	grep -m1 'bridge_wdata changed from .* while bridge_request was high' $(BRIDGE_BAD)/wdata.log
+	$(call bridge_bad_run,rve_csr.sv,bridge_rdata_exec.sed,rdata,bridge_rdata changed from .* while bridge_ack was high)
+	$(call bridge_bad_run,rve_ahb_slave.sv,bridge_wdata_late.sed,wdata,bridge_wdata changed from .* while bridge_request was high)
 	@echo "check-bridge-hold-bad: the read data reloaded under the acknowledge and the late write data were caught"
 
 BAD_RTL = build/checks/bad_rtl
