@@ -47,24 +47,24 @@ our port registers see the same edge.
      - TT, 0.7 V, 25 C
      - FF, 0.77 V, 0 C
    * - ``clk``
-     - 416 ps
-     - 308 ps
-     - 247 ps
+     - 452 ps
+     - 339 ps
+     - 273 ps
    * - ``hclk``
-     - 124 ps
-     - 94 ps
-     - 77 ps
+     - 134 ps
+     - 101 ps
+     - 82 ps
 
 These figures are the mean clock arrivals at the port registers that the
-release sign-off run of the routed block (S26 in the run table, commit
-2c3bd97) reported, with the block's clock pins driven by a BUFx4. The port
-registers of ``clk`` lie within 22 ps of that mean at SS, 16 ps at TT and
-13 ps at FF (the limit is 55.5 ps), and those of ``hclk`` within 3 ps. Each
+release sign-off run of the routed block (S31 in the run table, commit
+6659ad3) reported, with the block's clock pins driven by a BUFx4. The port
+registers of ``clk`` lie within 17 ps of that mean at SS, 11 ps at TT and
+11 ps at FF (the limit is 55.5 ps), and those of ``hclk`` within 2 ps. Each
 clock pin drives a BUFx12 beside it, at the foot of the channel between the
-south engines, which feeds the tree's root at the spine. Release 1.1 gave
-456, 344 and 279 ps for ``clk`` and 201, 156 and 128 ps for ``hclk``; the
-AHB slave's registers now stand at the channel's mouth, near the clock
-pins.
+south engines, which feeds the tree's root at the spine. Release 1.2 gave
+416, 308 and 247 ps for ``clk`` and 124, 94 and 77 ps for ``hclk``. The
+top's tree is built again with each layout and balanced to the engines'
+registers, so these figures move with every release.
 
 Port budgets
 ============
@@ -298,10 +298,20 @@ the queue) to what the macro's own Liberty model gives, which is about as much
 again. The power and IR figures therefore count each SRAM at about twice the
 stated estimate, and ``power.txt`` shows both parts.
 
+Release 1.2.1 change
+====================
+
+Release 1.2.1 mends the latency monitor. After a long stall of
+``vd_ready``, verdicts that waited behind an engine's contended backlog
+were counted as uncontended, and ``LAT_MAX`` could read above 4 +
+``SLOTS``. Now it does not. No verdict, order, counter or pin changed.
+Both levels were laid out again with release 1.2's floorplan, constraints
+and flow, so every hand-off view is new and replaces release 1.2's.
+
 Release 1.3 change
 ==================
 
-Release 1.3 adds the register ``ENGINE_OFF`` at 0x054, with which software
+Release 1.3 is not signed off, and no hand-off of it was made. It adds the register ``ENGINE_OFF`` at 0x054, with which software
 takes one engine out of service, for example to reload its rules, while
 the others go on working. The interface specification gives the register,
 verdict code 6 (OFF) and the procedure for software. For the integrator
@@ -315,12 +325,11 @@ three things change.
   checking on every read that the bit is still set, since a core reset
   clears it. Release 1.2 answers 0x054 with ERROR, which tells the two
   releases apart.
-* Nothing changes at the pins. Release 1.3 is an ECO on release 1.2's
-  routed top, with its ports, pins, outline and every placed cell kept and
-  the engines and their views unchanged. The 25 new flip-flops join the
-  top's core scan chains 16 to 18, so a test program needs their new
-  lengths (1,503, 1,505 and 1,514 flops, against 1,499 each).
-  ``make handoff`` puts release 1.3's views in ``build/handoff_eco/``.
+* Nothing changes at the pins. Release 1.3 was made as an ECO on release
+  1.2's routed top, with its ports, pins, outline and every placed cell
+  kept and the engines and their views unchanged. The 25 new flip-flops
+  join the top's core scan chains 16 to 18, so a test program needs their
+  new lengths (1,503, 1,505 and 1,514 flops, against 1,499 each).
 
 Sign-off state
 ==============
@@ -328,16 +337,16 @@ Sign-off state
 .. figure:: images/ir_flat_VDD.png
 
    Static drop on VDD at 1.25 times peak power, flat, from the release's
-   hand-off (H4, on S25 and S26), equal to run C11 (the scale runs to 3%).
+   hand-off (H5, on S30 and S31), equal to run C13 (the scale runs to 3%).
    The other maps are ``doc/images/ir_*.png``.
 
-Release 1.2 is commit 2c3bd97. One ``make signoff`` with ``--release`` from a
-clean clone of it rebuilt both levels and gave SIGNOFF PASS for the engine
-(S25) and the top (S26), the project's own checks passed on them (C11), and
-``make handoff`` in the same clone wrote the views above (H4). At the peak
-workload at TT an engine takes 28.1 mW and the block 170.2 mW, SRAM
-estimates included. The static drop at that power is 0.36% in an engine
-against its share of 0.6% and 1.69% in the top's grid against 1.8%, and
-flat at 1.25 times peak it is 2.05% against 3%.
+Release 1.2.1 is commit 6659ad3. One ``make signoff`` with ``--release``
+from a clean clone of it rebuilt both levels and gave SIGNOFF PASS for the
+engine (S30) and the top (S31), the project's own checks passed on them
+(C13), and ``make handoff`` in the same clone wrote the views above (H5).
+At the peak workload at TT an engine takes 28.1 mW and the block 169.5 mW,
+SRAM estimates included. The static drop at that power is 0.35% in an
+engine against its share of 0.6% and 1.65% in the top's grid against
+1.8%, and flat at 1.25 times peak it is 2.03% against 3%.
 The README lists what remains open. The SRAM power figures remain estimates
 whatever the sign-off result.

@@ -10,16 +10,17 @@ verdict collector and an AHB-Lite register port, 25 SRAM macros in all.
 
 ![The top level as routed: four mirrored engines around the payload-buffer spine, the south pins at the foot of the channel between the south engines](doc/images/rve_top.png)
 
-This is release 1.2, commit 2c3bd97. One `make signoff` with `--release`
+
+This is release 1.2.1, commit 6659ad3. One `make signoff` with `--release`
 from a clean clone of that commit, with `build/` a link to an empty cache
 folder, rebuilt both levels from the RTL to GDS, ran the crosstalk stage and
-gave **SIGNOFF PASS** for `rve_engine` (run S25) and for `rve_top` (run
-S26). The project's own checks then passed on those layouts (run C11), and
+gave **SIGNOFF PASS** for `rve_engine` (run S30) and for `rve_top` (run
+S31). The project's own checks then passed on those layouts (run C13), and
 the command as a whole ended with exit 0. `make handoff` then collected the
-views for chip integration from those runs (H4). At the release no item was
-pending. Release 1.3, which adds `ENGINE_OFF` as an ECO on this top, is in
-work and not signed off (section Release 1.3, in work), and its open item
-is the only row of `signoff/pending`.
+views for chip integration from those runs (H5). At the release no item was
+pending. Release 1.3, which adds `ENGINE_OFF` as an ECO, was made on
+release 1.2's top and is not signed off (section Release 1.3, not signed
+off).
 
 ## Releases
 
@@ -28,48 +29,49 @@ is the only row of `signoff/pending`.
 | 1.0 | bf8520c | the full-size design signed off | S9, S10, checks C4, hand-off H2 |
 | 1.1 | 753e0bb | crosstalk stage in `make signoff`; routed repair with the router's crosstalk terms; double spacing on resets, scan enables, verdict streams and clocks; a port strip at the top with every port buffer at its pin, clock pins buffered and the resets repeated; no early derate in the top's ECO; flat timing and the view check on one joined SPEF | S13, S14, checks C5, hand-off H3 |
 | 1.2 | 2c3bd97 | the south entry planned with the floorplan (south pins at the foot of a 12 um channel, no port strip, AHB first loads at the channel's mouth); `scan_en` timed against each domain's own clock; limit repair on the routed wires and a late slow-edge round; clock balance, views on sign-off's extraction, slow-edge classes and the overflow count | S25, S26, checks C11, hand-off H4 |
+| 1.2.1 | 6659ad3 | the engine's verdict queue marks a verdict that arrives behind a contended one as contended, so `LAT_MAX` stays within 4 + `SLOTS` after a stall; both levels laid out again with release 1.2's floorplan, constraints and flow; bench cases for the drained backlog and a hold check of the AHB bridge's crossing data | S30, S31, checks C13, hand-off H5 |
 
-Releases 1.0 and 1.1 stay buildable from their commits, with the commands
-of the Building and testing section and `git checkout bf8520c` or
-`git checkout 753e0bb`.
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits, with the
+commands of the Building and testing section and `git checkout bf8520c`,
+`753e0bb` or `2c3bd97`.
 
 ## Targets and results
 
 Every figure below comes from that one run, which `runs/runs.rst` records
-(record `release_1_2`): S25 is its sign-off of the engine, S26 that of the
-top, X34 its crosstalk stage and C11 its `make checks CHECK_STAGE=final`,
-all at commit 2c3bd97. The layouts are those of the `--record` run (S23,
-S24), whose figures `runs/signoff.csv` holds and the release run met.
+(record `release_1_2_1`): S30 is its sign-off of the engine, S31 that of the
+top, X36 its crosstalk stage and C13 its `make checks CHECK_STAGE=final`,
+all at commit 6659ad3. The layouts are those of the `--record` run (S28,
+S29), whose figures `runs/signoff.csv` holds and the release run met.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +76.3 ps | S25 | 2c3bd97 |
-| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +65.4 ps | S26 | 2c3bd97 |
-| hold, every mode and corner, engine | >= 0 | +12.8 ps (FF) | S25 | 2c3bd97 |
-| hold, every mode and corner, top | >= 0 | +10.8 ps (FF) | S26 | 2c3bd97 |
-| slew and capacitance, every corner | the library's limits (320 ps at SS) | no pin over at either level; worst slew 186.6 ps (engine) and 138.8 ps (top) at SS | S25, S26 | 2c3bd97 |
-| south nets, routed | none round an engine, slew within 4/5 of the limit | none round, slowest 97.9 ps (`scan_in[5]`) | S26 layouts, flow's final report | 2c3bd97 |
-| flat timing across the hierarchy, both modes, one joined SPEF | >= 0 | +101 ps setup (SS), +11 ps hold (FF), +74 and +11 ps at the ports | C11 | 2c3bd97 |
-| router's crosstalk estimate, both modes, SS setup and FF hold | slack >= 0, no clock, reset, scan-enable or block-input pin slow or warned | engine +22.3 ps setup, +10.7 ps hold; top +7.6 and +10.0 ps (`func`), +625.0 and +10.1 ps (`shift`); no guarded pin listed | X34 | 2c3bd97 |
-| pass interval, 1,500 bytes | at most 383 cycles | 380 | S25, S26 | 2c3bd97 |
-| payload read rate | at least 15.5 bytes/cycle | 15.79 | S25, S26 | 2c3bd97 |
-| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX`) | S26 | 2c3bd97 |
-| static IR drop, engine | 0.6% | 0.36% (VSS), 0.35% (VDD) | S25 | 2c3bd97 |
-| static IR drop, top | 1.8% | 1.69% (VDD), 1.29% (VSS) | S26 | 2c3bd97 |
-| static IR drop, flat, 1.25 x peak | 3% | 2.05% worst (VSS at `u_engine2`) | C11 | 2c3bd97 |
-| power, peak workload, TT | none | 28.1 mW an engine, 170.2 mW the block (SRAMs estimated) | S25, S26 | 2c3bd97 |
-| clock skew at port registers | 55.5 ps | 18.1 ps engine, 22.2 ps top (SS) | S25, S26 | 2c3bd97 |
-| clock balance, top sinks against each engine's registers | within 56 ps | met at SS (top sinks 397.2 to 460.3 ps) and FF | C11 | 2c3bd97 |
-| partition views against flat timing | within 5 ps at every boundary pin | within 5 ps, worst -4.9 ps (`u_engine0/rld_wdata[53]`, SS) | C11 | 2c3bd97 |
-| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,885 | S25 | 2c3bd97 |
-| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,795 | S26 | 2c3bd97 |
-| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S25, S26 | 2c3bd97 |
-| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned | S25 | 2c3bd97 |
-| channel between engines | at most 12 um | 12 um | S26 | 2c3bd97 |
-| SLVT share | at most 28% | 0.8% engine, 3.8% top | C11 | 2c3bd97 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S25, S26 | 2c3bd97 |
-| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S25, S26 | 2c3bd97 |
-| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S25, S26 | 2c3bd97 |
+| core clock, `func`, SS, engine | 1.111 ns, setup slack >= 0 | +92.8 ps | S30 | 6659ad3 |
+| core clock, `func`, SS, top | 1.111 ns, setup slack >= 0 | +79.2 ps | S31 | 6659ad3 |
+| hold, every mode and corner, engine | >= 0 | +11.3 ps (FF) | S30 | 6659ad3 |
+| hold, every mode and corner, top | >= 0 | +11.1 ps (FF) | S31 | 6659ad3 |
+| slew and capacitance, every corner | the library's limits (320 ps at SS) | no pin over at either level; worst slew 187.6 ps (engine) and 111.6 ps (top) at SS | S30, S31 | 6659ad3 |
+| south nets, routed | none round an engine, slew within 4/5 of the limit | none round, slowest 100.1 ps (`scan_out[4]`) | S31 layouts, flow's final report | 6659ad3 |
+| flat timing across the hierarchy, both modes, one joined SPEF | >= 0 | +137 ps setup (SS), +11 ps hold (FF), +94 and +8 ps at the ports | C13 | 6659ad3 |
+| router's crosstalk estimate, both modes, SS setup and FF hold | slack >= 0, no clock, reset, scan-enable or block-input pin slow or warned | engine +31.6 ps setup, +10.6 ps hold; top +11.7 and +10.1 ps (`func`), +435.5 and +10.1 ps (`shift`); no guarded pin listed | X36 | 6659ad3 |
+| pass interval, 1,500 bytes | at most 383 cycles | 380 | S30, S31 | 6659ad3 |
+| payload read rate | at least 15.5 bytes/cycle | 15.79 | S30, S31 | 6659ad3 |
+| verdict latency, uncontended | at most 9 cycles | 7 (`LAT_MAX` in the workload); `LAT_MAX` at most 4 + `SLOTS` after every drained backlog of the `passes` run, at three and five slots | S31, C13 | 6659ad3 |
+| static IR drop, engine | 0.6% | 0.35% (VDD), 0.32% (VSS) | S30 | 6659ad3 |
+| static IR drop, top | 1.8% | 1.65% (VDD), 1.59% (VSS) | S31 | 6659ad3 |
+| static IR drop, flat, 1.25 x peak | 3% | 2.03% worst (VDD at `u_engine2`) | C13 | 6659ad3 |
+| power, peak workload, TT | none | 28.1 mW an engine, 169.5 mW the block (SRAMs estimated) | S30, S31 | 6659ad3 |
+| clock skew at port registers | 55.5 ps | 15.6 ps engine, 16.4 ps top (SS) | S30, S31 | 6659ad3 |
+| clock balance, top sinks against each engine's registers | within 56 ps | met at SS (top sinks 437.3 to 497.0 ps) and FF | C13 | 6659ad3 |
+| partition views against flat timing | within 5 ps at every boundary pin | within 5 ps, worst 3.4 ps (`u_engine2/rld_rdata[102]`, SS) | C13 | 6659ad3 |
+| cells, engine, as synthesized | 50,000 (25,000 planned) | 28,798 | S30 | 6659ad3 |
+| cells, top's own logic, as synthesized | 26,000 (13,000 planned) | 16,875 | S31 | 6659ad3 |
+| outline | 21,813 um² engine, 156,382 um² top | 21,812 um², 156,381 um² | S30, S31 | 6659ad3 |
+| engine utilization | 48% at the floorplan | 48.1% of the frozen core floorplanned | S30 | 6659ad3 |
+| channel between engines | at most 12 um | 12 um | S31 | 6659ad3 |
+| SLVT share | at most 28% | 0.4% engine, 4.4% top | C13 | 6659ad3 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 engine, 28 / 20 top | S30, S31 | 6659ad3 |
+| line and branch coverage | 90% | 100% / 100% engine, 99.7% / 99.5% top | S30, S31 | 6659ad3 |
+| DRC, LVS | clean | no DRC violation in the windows checked, LVS traced clean, at both levels | S30, S31 | 6659ad3 |
 
 Closed: every row above. The items that stay open without a failed check
 are listed below.
@@ -79,59 +81,88 @@ are listed below.
 ## Open items
 
 Each item below was seen in a run or found by reading. None is a failed
-sign-off check of release 1.2.
+sign-off check of release 1.2.1.
 
 | item | figure or state | source |
 |---|---|---|
-| DRC coverage | the kit's deck runs on a sample of windows. On release 1.0's layouts, further `--seed` draws checked 125 of the engine's 240 windows and 1,330 of the top's 1,617, with no violation apart from the markers of rules that stock blocks break; release 1.2 was checked on the default sample only | S25, S26, `runs/runs.rst`, record `drc_windows` |
-| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S25, S26 notes |
-| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S25, S26 notes, hand-off power table |
-| Size | about 132,335 cells as synthesized (4 x 28,885 + 16,795), against about 113,000 estimated; each level stays within its ceiling | S25, S26 size |
-| Views margin | the views agree with flat timing within 5 ps at every boundary pin, but the engine's rule-load write data reads up to 4.9 ps pessimistic at SS (`u_engine0/rld_wdata[53]`), close to the bound | C11 |
-| Crosstalk margin | with the router's coupling terms on, the top keeps +7.6 ps of setup and +10.0 ps of hold, and 117 data pins keep slow edges (worst 114.2 ps at FF); the guarded classes are empty | X34 |
-| Mutant margin | the top catches 28 of 30 against 26; its two survivors (`rve_csr.sv:269`, `rve_slot.sv:315`) change no output that the interface fixes, as the design review argues | S26 mutants, design review section Mutants |
-| Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, 15.71 bytes a cycle, the last of five tied verdicts at +9); no layout was built with five slots | `runs/runs.rst`, record `latency_rule` |
-| Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of 131 probe runs at three slots and 61 at five; the agreement is simulated, not proved | `runs/runs.rst`, record `latency_rule` |
+| DRC coverage | the kit's deck runs on a sample of windows. On release 1.0's layouts, further `--seed` draws checked 125 of the engine's 240 windows and 1,330 of the top's 1,617, with no violation apart from the markers of rules that stock blocks break; releases 1.2 and 1.2.1 were checked on the default sample only (48 and 324 windows) | S30, S31, `runs/runs.rst`, record `drc_windows` |
+| LVS | ASAP7 has no LVS deck: wires were traced to the cells' pins and no device was extracted | S30, S31 notes |
+| SRAM timing and power | the SRAMs have typical views only, so paths through them carry a 10% derate and their power is an estimate (2.5 mW a bank, 1.5 mW the queue, at an access every cycle). Sign-off adds that estimate to what the macro's own Liberty model gives, so each SRAM counts at about twice the estimate in the power and IR figures | S30, S31 notes, hand-off power table |
+| Size | about 132,067 cells as synthesized (4 x 28,798 + 16,875), against about 113,000 estimated; each level stays within its ceiling | S30, S31 size |
+| Crosstalk margin | with the router's coupling terms on, the top keeps +11.7 ps of setup and +10.1 ps of hold, and the engine +31.6 and +10.6 ps; the guarded classes are empty at both levels | X36 |
+| Mutant margin | the top catches 28 of 30 against 26. Survivor `rve_csr.sv:269` reloads the bridge's read data while the acknowledge is high, a fault that no port test can see in zero-delay simulation. The bench's bridge hold check catches it in every run of the simulator on the RTL (`make check-bridge-hold-bad`), but sign-off builds its mutants as a flattened netlist tested at the ports, where the check cannot look. Survivor `rve_slot.sv:315` changes no output that the interface fixes | S31 mutants, design review section Mutants, record `bridge_hold` |
+| Bridge hold check | runs in the simulator's runs of the RTL (`make check-latency`, `check-slots`, `eco-bench`) and not in sign-off's bench, whose design check keeps the bench at the ports; it checks that the registers do not load in the window, not when the far side samples them | record `bridge_hold` |
+| Five slots | simulated on the RTL only: `make check-slots` runs the bench's twelve runs with five slots (passes 382 cycles apart, the last of five tied verdicts at +9, `LAT_MAX` 9); no layout was built with five slots | C13, records `latency_rule`, `backlog_latency` |
+| Latency monitor | `LAT_MAX` agreed with the interface's rule for an uncontended verdict on every verdict of the lane probe's 14 runs at three slots and 12 at five (C13), the drained-backlog cases of `passes` among them, and of a directed sweep of 2,520 backlog variants at each size that was not committed; the agreement is simulated, not proved | C13, record `backlog_latency` |
 
-## Release 1.3, in work
+## Release 1.2.1
+
+Release 1.2.1 is commit 6659ad3 (records `backlog_latency`, `bridge_hold`
+and `release_1_2_1`). After a long stall of `vd_ready` an engine drains its
+contended verdicts while those of its next passes come due behind them.
+The verdict queue now marks such a verdict contended, as the interface
+specification (section Latency) counts it, so `LAT_MAX` no longer reads
+above 4 + `SLOTS` (it read 8 at three slots and up to 12 at five). The
+engine is a hardened partition, so both levels were laid out again, with
+release 1.2's floorplan, constraints and flow.
+
+What changed for an integrator:
+- Pins, outline, floorplan and supply bumps are release 1.2's. Every view
+  is new, because both levels were laid out again: the engine's Liberty,
+  LEF, netlist and SPEF, and the top's.
+- `LAT_MAX` keeps only uncontended verdicts, also after a stall. No verdict,
+  order or counter changed.
+- Figures against release 1.2 (S25, S26): engine setup +76.3 to +92.8 ps
+  and hold +12.8 to +11.3 ps; top setup +65.4 to +79.2 ps and hold +10.8
+  to +11.1 ps; block power 170.2 to 169.5 mW; the top's grid drop 1.69% to
+  1.65%; clock insertion in the integration notes (section Clocks).
+
+The bench's `passes` run ends with six drained-backlog cases, and a hold
+check of the AHB bridge's crossing data runs in every run of the simulator
+on the RTL. The documents were corrected where they were false: both ready
+rules, the span a pass reads, an empty interval's outcome, the rate of OFF
+candidates, the rule word's place and the design review's note on the
+`rve_csr.sv` survivor.
+
+## Release 1.3, not signed off
 
 Release 1.3 lets software take one engine out of service: the register
 `ENGINE_OFF` at 0x054, verdict code 6 (OFF) and a reload procedure
 (interface specification, sections Checks, Verdicts and Taking an engine
-out of service). It is made as a functional ECO on release 1.2's routed
-top, and it is **not signed off yet**. The RTL and scripts of release 1.2
-are unchanged, so `make` still rebuilds the released database. The RTL,
-model and testbench changes are patches in `eco/` that `make eco-source`
-applies to a copy in `build/eco/src`, and `make eco-top` applies the
-hand-written gate-level patch `eco/engine_off.tcl` to release 1.2's routed
-top, after proving that start against release 1.2's hand-off checksums.
-`signoff/rve_top_eco.toml` judges the result with the same limits and a
-`[frozen]` table against release 1.2's top. Run record `release_1_3_eco`
-in `runs/runs.rst` gives the figures.
+out of service). It was made as a functional ECO on release 1.2's routed
+top, and it is **not signed off**. Its RTL, model and testbench changes are
+the patches `eco/rtl.patch` and `eco/bench.patch`, which `make eco-source`
+applies to a copy in `build/eco/src` and `make eco-bench` tests (they still
+apply to release 1.2.1's sources). Its gate-level patch `eco/engine_off.tcl`,
+the ECO stage (`flow/eco_top.mk`, `flow/eco_*`), its proof
+(`tools/equivalence_top.sh`) and its sign-off configuration
+(`signoff/rve_top_eco.toml`) stay in the tree, outside `make signoff`,
+`make handoff` and CI. They start from release 1.2's routed top, proved
+against release 1.2's hand-off checksums, so they run at commit 94dc486
+(`make eco-top`, then `make signoff`), and at release 1.2.1 the start check
+refuses the new layout. Run record `release_1_3_eco` in `runs/runs.rst`
+gives the figures.
 
 State at commit 307226a (ECO stage K1, sign-off S27): the frozen check
 passes (no start cell moved, ports, pins and outline kept), with 192 cells
 added against a goal of 211, equivalence with the resynthesised patched
 RTL, setup +63.8 ps and hold +9.9 ps, the electrical limits, IR, DRC on
 its window sample and LVS all pass. S27 fails its `nets_rerouted` goal
-(366 against 295, listed in `signoff/pending`), needs a `--record` row,
-and was run outside `make signoff`'s order, so its `levels` check did not
-see the engine's own run. The project's checks on the ECO layout
-(`make checks-eco`), the crosstalk stage and the hand-off were not run,
-and with the router's coupling terms on one new path reads -15.0 ps
-(from `u_dispatch.s3_ring[0]` through the engine-bit mux), so the next
-step is to take the OFF decision a stage earlier.
+(366 against 295), and with the router's coupling terms on one new path
+reads -15.0 ps (from `u_dispatch.s3_ring[0]` through the engine-bit mux).
+The project's checks on the ECO layout, the crosstalk stage, the hand-off
+and the `--record` and `--release` runs were not made.
 
 | target of release 1.3 | limit or goal | measured | run | commit | state |
 |---|---|---|---|---|---|
 | start is release 1.2's top | hand-off checksums equal | 13 of 13 files equal | K1 | 307226a | closed |
 | start cells moved or resized | 0 | 0 and 0 | S27 frozen | 307226a | closed |
 | cells added | at most 211 | 192 (173 patch, 19 repair) | S27 goals | 307226a | closed |
-| nets rerouted | at most 295 | 366 | S27 goals | 307226a | open, pending |
+| nets rerouted | at most 295 | 366 | S27 goals | 307226a | open |
 | equivalence with the patched RTL | proved | proved (sign-off and the project's proof) | S27, K1 | 307226a | closed |
 | setup, hold, both modes | >= 0 | +63.8 ps, +9.9 ps | S27 | 307226a | closed |
 | slew and capacitance | the library's limits | no pin over | S27 | 307226a | closed |
-| router's crosstalk estimate | slack >= 0 | -15.0 ps on a new path (path report) | K1 | 307226a | open, pending |
+| router's crosstalk estimate | slack >= 0 | -15.0 ps on a new path (path report) | K1 | 307226a | open |
 | bench, coverage, mutants on the patched copy | as release 1.2 | 16 of 16, 99.7% / 99.5%, 28 of 30 | S27 | 307226a | closed |
 | IR, DRC, LVS | as release 1.2 | 1.61% top grid (engines' power not counted), clean on the window sample, traced clean | S27 | 307226a | closed |
 | flat timing, flat IR, scan shift, views, clock balance | as release 1.2 | not run | | | open |
@@ -286,11 +317,13 @@ for it.
 
 ## RTL freeze
 
-The RTL was frozen at commit 4e008a0. Three changes came after it, each with
+The RTL was frozen at commit 4e008a0. Four changes came after it, each with
 its reason in its commit: the registered verdict ready (e793591, for the
 interface's rule of a flip-flop at every input), one crossbar select register
-per engine (89d6070, for a set-up miss at the top's global route) and the
-removal of the held verdicts' ages, which reached no output (59087d1). The
+per engine (89d6070, for a set-up miss at the top's global route), the
+removal of the held verdicts' ages, which reached no output (59087d1), and
+the verdict queue's contended mark behind a backlog (628e5f4, for
+`LAT_MAX` above 4 + `SLOTS` after a stall). The
 outline as placed at the freeze is kept as the limits' goal, and the engine's
 floorplan holds its core at the frozen width:
 
@@ -311,17 +344,18 @@ engine equal to its RTL, holds the constraints of both levels to the
 specification's limits and checks the floorplan, scan and bump targets.
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole
 sign-off, engine first, then the top, then the project's own checks.
-`make handoff` collects the views for chip integration in `build/handoff/`,
-and those of release 1.3's ECO top in `build/handoff_eco/`. `make
-eco-source eco-bench` builds and tests the patched copy of release 1.3,
-`make eco-top` runs its ECO stage on release 1.2's routed top, and `make
-signoff` runs the ECO's sign-off and `make checks-eco` after release 1.2's.
+`make handoff` collects the views for chip integration in `build/handoff/`.
+`make eco-source eco-bench` builds and tests the patched copy of release
+1.3, outside CI; its ECO stage and sign-off run at commit 94dc486 (section
+Release 1.3, not signed off). `make check-backlog-bad` and `make
+check-bridge-hold-bad`, which CI runs, see the bench's backlog cases and
+bridge hold check fail on spoiled copies of the RTL.
 `make wire-over-engines` measures the top's signal wire over each engine,
 and `make picture-channel` draws the channel between the south engines.
 The release, which the table above reports, was made from a clean clone of
 its commit as
 
-    git clone REPOSITORY rve && cd rve && git checkout 2c3bd97
+    git clone REPOSITORY rve && cd rve && git checkout 6659ad3
     ln -s /path/to/an/empty/cache/folder build
     make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
     make handoff
@@ -329,12 +363,12 @@ its commit as
 `SIGNOFF_JOBS` only sets how many sign-off checks run side by side.
 Under `--release` the sign-off fails on any open item and compares its main
 figures with `runs/signoff.csv`. That file is written by the same command
-with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (S23 and
-S24, in the working folder at f4df95c; release 1.1's at cdbd5a5 and 1.0's
-at ade7f7e). Releases 1.0 and 1.1 are rebuilt the same way with
-`git checkout bf8520c` or `753e0bb`. `make signoff` runs `make checks`
-last and stops at the first check that fails; at release 1.2 none
-failed.
+with `SIGNOFF_FLAGS=--record`, run on the same layouts beforehand (S28 and
+S29, in the working folder at 4ce7f7c; release 1.2's at f4df95c, 1.1's at
+cdbd5a5 and 1.0's at ade7f7e). Releases 1.0, 1.1 and 1.2 are rebuilt the
+same way with `git checkout bf8520c`, `753e0bb` or `2c3bd97`. `make
+signoff` runs `make checks` last and stops at the first check that fails;
+at release 1.2.1 none failed.
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
 Verilator, Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts,
