@@ -12,6 +12,7 @@ CHECK_THREADS ?= 4
 
 # The ECO's top is checked by a subset of the same targets on its own
 # sign-off run (checks-eco), with the engine's run and views of release 1.2.
+# make signoff no longer calls it; it runs at commit 94dc486.
 ECO_OUT ?= build/signoff/rve_top_eco
 ECO_CHECKS ?= build/checks/eco
 ECO_CHECK_LIST = check-equivalence-eco check-equivalence-eco-bad check-scan \
