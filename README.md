@@ -17,10 +17,10 @@ folder, rebuilt both levels from the RTL to GDS, ran the crosstalk stage and
 gave **SIGNOFF PASS** for `rve_engine` (run S30) and for `rve_top` (run
 S31). The project's own checks then passed on those layouts (run C13), and
 the command as a whole ended with exit 0. `make handoff` then collected the
-views for chip integration from those runs (H5). At the release no item was
-pending. Release 1.3, which adds `ENGINE_OFF` as an ECO, was made on
-release 1.2's top and is not signed off (section Release 1.3, not signed
-off).
+views for chip integration from those runs (H5). At the release no item of
+either level was pending. Release 1.3, which adds `ENGINE_OFF` as an ECO,
+was made on release 1.2's top and is not signed off (section Release 1.3,
+not signed off); its two misses are the rows of `signoff/pending`.
 
 ## Releases
 
@@ -158,11 +158,11 @@ and the `--record` and `--release` runs were not made.
 | start is release 1.2's top | hand-off checksums equal | 13 of 13 files equal | K1 | 307226a | closed |
 | start cells moved or resized | 0 | 0 and 0 | S27 frozen | 307226a | closed |
 | cells added | at most 211 | 192 (173 patch, 19 repair) | S27 goals | 307226a | closed |
-| nets rerouted | at most 295 | 366 | S27 goals | 307226a | open |
+| nets rerouted | at most 295 | 366 | S27 goals | 307226a | open, pending |
 | equivalence with the patched RTL | proved | proved (sign-off and the project's proof) | S27, K1 | 307226a | closed |
 | setup, hold, both modes | >= 0 | +63.8 ps, +9.9 ps | S27 | 307226a | closed |
 | slew and capacitance | the library's limits | no pin over | S27 | 307226a | closed |
-| router's crosstalk estimate | slack >= 0 | -15.0 ps on a new path (path report) | K1 | 307226a | open |
+| router's crosstalk estimate | slack >= 0 | -15.0 ps on a new path (path report) | K1 | 307226a | open, pending |
 | bench, coverage, mutants on the patched copy | as release 1.2 | 16 of 16, 99.7% / 99.5%, 28 of 30 | S27 | 307226a | closed |
 | IR, DRC, LVS | as release 1.2 | 1.61% top grid (engines' power not counted), clean on the window sample, traced clean | S27 | 307226a | closed |
 | flat timing, flat IR, scan shift, views, clock balance | as release 1.2 | not run | | | open |
