@@ -4,10 +4,12 @@ Design review
 
 The plan was reviewed by working concrete cases through it and recomputing
 its budgets (R1 to R8), and the revised plan was reviewed again in the same
-way (S1 to S6). T1 is a later change to the verdict stream, and R9 to R11
-review the plan of release 1.3, which takes engines out of service. Each row gives the
-failing case, its severity, the fix now in the RTL and the specification or
-the reason for none, and the testbench run or check that covers it. Runs are
+way (S1 to S6). T1 is a later change to the verdict stream, R9 to R11
+review the plan of release 1.3, which takes engines out of service, and T2
+and T3 are faults found after release 1.2, mended or checked in release
+1.2.1. Each row gives the failing case, its severity, the fix now in the RTL
+and the specification or the reason for none, and the testbench run or check
+that covers it. Runs are
 named by their ``test`` argument, and every run named here is in the bench
 lists that sign-off runs. With the RTL and testbench as they stand, all twelve
 testbench runs pass. The sign-off checks named in S4 and S6 passed in the last
@@ -253,6 +255,31 @@ delays of S6 are entered in the integration notes.
        goes to an engine that is off, followed by more than 16 packets; it
        catches a copy in which an OFF retire does not mark the last
        candidate taken)
+   * - T2
+     - After a long ``vd_ready`` stall an engine drains its contended
+       verdicts one a cycle with the queue able to push, and the verdicts of
+       its next passes arrived behind them unmarked. ``LAT_MAX`` took their
+       age, which held the wait behind the backlog: 8 at three slots, up to
+       12 at five, above 4 + ``SLOTS``.
+     - low
+     - The verdict queue marks an arriving verdict contended when any
+       verdict already in the queue is contended (every valid entry is ahead
+       of it). No verdict, order or counter changes.
+     - ``passes`` (six drained-backlog cases, ``LAT_MAX`` at most
+       4 + ``SLOTS``), ``make check-backlog-bad`` at three and five slots,
+       lane probe in ``make check-latency`` and ``make check-slots``
+   * - T3
+     - The qualified crossings of the AHB bridge rest on its data holding
+       still under the request and the acknowledge, and nothing checked it.
+       A read data register loaded again under the acknowledge survived the
+       top's mutant run, and in silicon a read could return bits of two
+       values.
+     - medium
+     - None in the RTL, which holds the data as required. The bench checks
+       the hold in every simulator run on the RTL; sign-off's own bench
+       stays at the ports (note 1 under Mutants).
+     - bridge hold check in ``make check-latency``, ``make check-slots`` and
+       ``make eco-bench``; ``make check-bridge-hold-bad``
 
 Lane probe
 ==========
